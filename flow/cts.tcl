@@ -1,19 +1,12 @@
 # atc clock tree
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/timing.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/3_place.odb
+read_db $build_dir/3_stitch.odb
 source $platform_dir/liberty_suppressions.tcl
 
-# Setup is repaired at the slow corner and hold at the fast one, so both
-# corners are loaded. The macro has only its typical view at both.
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [cell_libs $corner] {
-    read_liberty -corner $corner $lib
-  }
-  read_liberty -corner $corner $macro_lib
-}
+read_corner_views
 read_sdc $::env(FLOW_SDC)
 set_wire_parasitics
 set_dont_use $place_dont_use
@@ -46,23 +39,65 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Macro clock branch
-# Each macro gets a buffer of its own beside its clock pin, fed from the
-# output of the root buffer. That skips the levels of the register tree,
-# so the macros are clocked early, which pays most of their hold time at
-# the fast corner and gives the read path the same time.
-set root_net ""
-foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-    set root_net [[$inst findITerm Y] getNet]
+# Macro clock taps
+# Each macro gets a buffer of its own beside its clock pin. Its input taps
+# the register tree at the net whose arrival puts the macro about 55 ps
+# ahead of the registers' mean at the fast corner. That pays most of the
+# macro's hold time and leaves its write paths all but the advance. The
+# choice is measured on the built branch and corrected.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc fast_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $found core_clk fast]]
+}
+
+proc register_mean {} {
+  global macro_master
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies [list $macro_master]] core_clk] {
+    if {[dict exists $corners fast]} {
+      set sum [expr {$sum + [sta::time_sta_ui [dict get $corners fast]]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# Tree nets of core_clk, from the port down through the tree's buffers
+set taps {}
+set frontier [list [[$block findBTerm core_clk] getNet]]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_macro_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    lappend taps [list [$inst getName] $output]
+    lappend frontier [$output getNet]
   }
 }
-if {$root_net eq ""} {
-  error "no root buffer on core_clk"
+if {![llength $taps]} {
+  error "no buffer found on the core_clk tree"
 }
+
+set register_mean [register_mean]
+set target_advance 57.0
+set tap_arrival {}
+foreach tap $taps {
+  lassign $tap name output
+  dict set tap_arrival $name [fast_arrival [get_pins $name/Y]]
+}
+
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set unit [$block getDbUnitsPerMicron]
+set branch_delay 20.0
+set macro_branch {}
 foreach iterm $macro_pins {
   set macro [$iterm getInst]
   set name [string map {. _} [$macro getName]]
@@ -80,22 +115,60 @@ foreach iterm $macro_pins {
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clknet_macro_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $root_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  dict set macro_branch [$macro getName] [list $buffer $x [$pin_box yMin]]
+}
+
+# Among the taps that arrive no later than wanted, the closest in time
+# wins, with each um of branch wire counted as 0.2 ps.
+proc pick_tap {x y wanted} {
+  global taps tap_arrival unit
+  set best [lindex $taps 0 1]
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap name output
+    set arrival [dict get $tap_arrival $name]
+    if {$arrival > $wanted} continue
+    set driver [[$output getInst] getBBox]
+    set distance [expr {(abs([$driver xMin] - $x) + abs([$driver yMin] - $y)) / double($unit)}]
+    set cost [expr {$wanted - $arrival + 0.2 * $distance}]
+    if {$cost < $best_cost} {
+      set best $output
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# First choice from an estimated branch delay. The tap's distance changes
+# the branch wire, so each macro that lands outside 45 to 70 ps of advance
+# then moves its wanted arrival by its miss and takes another tap.
+set wanted {}
+dict for {macro branch} $macro_branch {
+  lassign $branch buffer x y
+  dict set wanted $macro [expr {$register_mean - $target_advance - $branch_delay}]
+  [$buffer findITerm A] connect [[pick_tap $x $y [dict get $wanted $macro]] getNet]
 }
 global_connect
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set register_mean [register_mean]
+  set settled 1
+  dict for {macro branch} $macro_branch {
+    lassign $branch buffer x y
+    set advance [expr {$register_mean - [fast_arrival [get_pins $macro/clk]]}]
+    if {$advance >= 45.0 && $advance <= 70.0} continue
+    set settled 0
+    dict set wanted $macro [expr {[dict get $wanted $macro] - ($target_advance - $advance)}]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[pick_tap $x $y [dict get $wanted $macro]] getNet]
+  }
+  if {$settled} break
+}
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-estimate_parasitics -placement
-
-# Timing against the built tree
-# The port budgets count from the mean clock arrival at the registers,
-# which exists only now.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set report_file $build_dir/4_cts_clock.rpt
@@ -107,26 +180,12 @@ report_clock_skew -hold -scenes fast >> $report_file
 # The macros must be clocked at least 40 ps ahead of the registers' mean
 # at the fast corner.
 set min_advance 40.0
-set register_sum 0.0
-set register_count 0
-set macro_latency {}
-dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
-  if {![dict exists $corners fast]} continue
-  set latency [sta::time_sta_ui [dict get $corners fast]]
-  set inst [$pin instance]
-  if {[[$inst cell] name] eq $macro_master} {
-    dict set macro_latency [get_full_name $inst] $latency
-  } else {
-    set register_sum [expr {$register_sum + $latency}]
-    incr register_count
-  }
-}
-set register_mean [expr {$register_sum / $register_count}]
+set register_mean [register_mean]
 set channel [open $report_file a]
-puts $channel [format "core_clk registers at the fast corner: %d, mean latency %.1f ps" \
-  $register_count $register_mean]
+puts $channel [format "core_clk registers at the fast corner: mean latency %.1f ps" $register_mean]
 set late_macros {}
-dict for {macro latency} $macro_latency {
+dict for {macro branch} $macro_branch {
+  set latency [fast_arrival [get_pins $macro/clk]]
   set advance [expr {$register_mean - $latency}]
   puts $channel [format "macro %s latency %.1f ps, advance %.1f ps" $macro $latency $advance]
   if {$advance < $min_advance} {
@@ -134,33 +193,10 @@ dict for {macro latency} $macro_latency {
   }
 }
 close $channel
-if {[dict size $macro_latency] != [llength $macro_pins]} {
-  error "found the clock of [dict size $macro_latency] macros, expected [llength $macro_pins]"
+if {[dict size $macro_branch] != 9} {
+  error "found [dict size $macro_branch] macros, expected 9"
 }
 if {[llength $late_macros]} {
   error "macros clocked less than $min_advance ps ahead of the registers: $late_macros"
 }
-
-# Setup at the slow corner, then hold at the fast one
-repair_timing -setup -setup_margin 10 -repair_tns 20
-repair_timing -hold -hold_margin 15
-
-detailed_placement
-if {[catch {check_placement -verbose} message]} {
-  error "illegal placement: $message"
-}
-write_db $build_dir/4_cts.odb
-
-# Reports
-estimate_parasitics -placement
-set report_file $build_dir/4_cts_timing.rpt
-report_worst_slack -max > $report_file
-report_tns -max >> $report_file
-report_worst_slack -min >> $report_file
-report_tns -min >> $report_file
-report_design_area >> $report_file
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 >> $report_file
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
-  -digits 1 >> $report_file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+write_db $build_dir/4_1_tree.odb

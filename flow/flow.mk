@@ -28,11 +28,23 @@ flow_inputs_scan = flow/scan.tcl $(FLOW_SETUP)
 flow_inputs_pdn = flow/pdn.tcl $(FLOW_SETUP)
 flow_inputs_modes = flow/modes.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
 flow_inputs_place = flow/place.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
-flow_inputs_cts = flow/cts.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
+flow_inputs_stitch = flow/stitch.tcl flow/scan_chains.tcl $(FLOW_SETUP)
+flow_inputs_tree = flow/cts.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
+flow_inputs_restitch = flow/restitch.tcl flow/scan_chains.tcl $(FLOW_SETUP)
+flow_inputs_setup = flow/cts_repair.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
+flow_inputs_cts = flow/cts_hold.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
+flow_inputs_grt = flow/grt.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
+flow_inputs_route = flow/drt.tcl $(FLOW_SETUP)
+flow_inputs_final = flow/final.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
+flow_inputs_gds = $(FLOW_GDS_INPUTS)
 flow_inputs_image = flow/image_boxes.tcl flow/image.py
 flow_settings_synth = $(FLOW_RTL)
 flow_settings_place = $(FLOW_SDC)
+flow_settings_tree = $(FLOW_SDC)
+flow_settings_setup = $(FLOW_SDC)
 flow_settings_cts = $(FLOW_SDC)
+flow_settings_grt = $(FLOW_SDC)
+flow_settings_final = $(FLOW_SDC)
 
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
 
@@ -43,12 +55,16 @@ $(FLOW_STAMPS)/%.sha: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan place cts flow-modes place-image check-floorplan flow-clean
+.PHONY: synth floorplan place stitch cts route final gds flow-modes place-image flow-clean
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
+stitch: $(FLOW_BUILD)/3_stitch.odb
 cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
 flow-modes: $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/modes/$(mode).ok)
 
 $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth.sha
@@ -77,18 +93,60 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_STAMPS)/place.sh
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl
 	$(call flow_log_clean,$(FLOW_BUILD)/3_place.log) || { rm -f $@; false; }
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_STAMPS)/cts.sha
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/cts.tcl
-	$(call flow_log_clean,$(FLOW_BUILD)/4_cts.log) || { rm -f $@; false; }
+$(FLOW_BUILD)/3_stitch.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_STAMPS)/stitch.sha
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/3_stitch.log flow/stitch.tcl
+
+$(FLOW_BUILD)/4_1_tree.odb: $(FLOW_BUILD)/3_stitch.odb $(FLOW_STAMPS)/tree.sha
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/4_1_tree.log flow/cts.tcl
+	$(call flow_log_clean,$(FLOW_BUILD)/4_1_tree.log) || { rm -f $@; false; }
+
+$(FLOW_BUILD)/4_2_restitch.odb: $(FLOW_BUILD)/4_1_tree.odb $(FLOW_STAMPS)/restitch.sha
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/4_2_restitch.log flow/restitch.tcl
+
+$(FLOW_BUILD)/4_3_setup.odb: $(FLOW_BUILD)/4_2_restitch.odb $(FLOW_STAMPS)/setup.sha
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/4_3_setup.log flow/cts_repair.tcl
+	$(call flow_log_clean,$(FLOW_BUILD)/4_3_setup.log) || { rm -f $@; false; }
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_3_setup.odb $(FLOW_STAMPS)/cts.sha
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/4_4_hold.log flow/cts_hold.tcl
+	$(call flow_log_clean,$(FLOW_BUILD)/4_4_hold.log) || { rm -f $@; false; }
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_STAMPS)/grt.sha
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log flow/grt.tcl
+	$(call flow_log_clean,$(FLOW_BUILD)/5_1_grt.log) || { rm -f $@; false; }
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_2_route.log flow/drt.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/final.sha
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
+	$(call flow_log_clean,$(FLOW_BUILD)/6_final.log) || { rm -f $@; false; }
+
+# GDS
+# KLayout reads the cells' LEFs through a technology file made for this
+# build, whose paths count from the DEF's folder.
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_TECH_LEF = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
+FLOW_CELL_LEFS = $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_PLATFORM)/lef/fakeram_256x128.lef
+FLOW_CELL_GDS = $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_GDS_INPUTS = $(FLOW_PLATFORM)/KLayout/asap7.lyt $(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_CELL_GDS)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_STAMPS)/gds.sha
+	cp $(FLOW_TECH_LEF) $(FLOW_BUILD)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+		--output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_BUILD)/klayout_tech.lef $(FLOW_CELL_LEFS) \
+		--reference-dir $(FLOW_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=atc -rd in_def=$(FLOW_BUILD)/6_final.def \
+		-rd in_files="$(FLOW_CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/6_gds.log 2>&1 || { rm -f $@; cat $(FLOW_BUILD)/6_gds.log; false; }
 
 place-image: $(FLOW_BUILD)/3_place.png
 
 $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb $(FLOW_STAMPS)/image.sha
 	FLOW_IMAGE_DB=$< FLOW_IMAGE_BOXES=$(FLOW_BUILD)/$*.boxes openroad -exit -no_init flow/image_boxes.tcl
 	klayout -zz -r flow/image.py -rd boxes=$(FLOW_BUILD)/$*.boxes -rd png=$@
-
-check-floorplan: $(FLOW_BUILD)/3_place.odb
-	FLOW_CHECK_DB=$< $(FLOW_OPENROAD) -log $(FLOW_BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -100,3 +100,11 @@ mode = "func"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# The one chain that passes from core to fabric flops does so through a
+# lockup latch, which holds the last core bit for the half cycle that the
+# later fabric clock needs in shift.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch between the core and fabric flops of scan chain 0"

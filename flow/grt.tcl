@@ -1,0 +1,50 @@
+# atc global route
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/timing.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/4_cts.odb
+source $platform_dir/liberty_suppressions.tcl
+read_corner_views
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_dont_use $place_dont_use
+set_routing_layers -signal $signal_layer_min-$signal_layer_max \
+  -clock $clock_layer_min-$signal_layer_max
+
+# Layer capacity
+# M2 and M3 carry the pin access of the dense rows, so they are derated
+# more than the layers above.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$signal_layer_max 0.20
+
+pin_access
+global_route -congestion_iterations 100 \
+  -congestion_report_file $build_dir/5_1_congestion.rpt
+write_db $build_dir/5_1_grt_first.odb
+
+# Repair on global route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 20 -max_passes 20
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+
+if {[catch {check_placement -verbose} message]} {
+  error "illegal placement: $message"
+}
+write_db $build_dir/5_1_grt.odb
+
+# Reports
+estimate_parasitics -global_routing
+report_stage $build_dir/5_1_grt_timing.rpt
