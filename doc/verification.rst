@@ -24,14 +24,21 @@ the request transfers, after a set latency (256 cycles unless a test says
 otherwise). Every invalidation, disable and core reset starts a new mapping in
 its page table, so an answer that the block should have revoked is recognised
 by its value. The host can hold completions (all of them, per function, per
-page, or until it has seen ``inv_cpl``), answer with any error status or a
-reserved size, give 2 MB and 1 GB translations, and send completions with a
-wrong epoch or for an idle entry. Requests sent before a core reset are still
+page, or until it has seen ``inv_cpl``), answer one page at a set edge, answer
+with any error status or a reserved size, give 2 MB and 1 GB translations, and
+send completions with a wrong epoch or for an idle entry. Requests sent before a core reset are still
 answered afterwards, as a real host would.
 
 A test can also offer a lookup for an exact edge, which the directed sequences
 from the protocol models use to place a lookup against a completion or an
 invalidation cycle by cycle.
+
+Only the ``por`` run raises ``scan_en``, and it stops both clocks while the pin
+changes, as the tester does. A shift leaves the block's state undefined, and on
+a netlist with scan chains every flop shifts, so nothing is judged from then
+until a power-on reset has acted except the AHB outputs during a fabric reset.
+Those depend only on the reset flops, which are not scanned, so that check
+holds on the scanned netlist as well.
 
 How the model decides
 ---------------------
@@ -153,7 +160,11 @@ E1 to E6). Protocol cases are the directed sequences written out in
        response port with the invalidation at each edge from two before to two
        after their completion's, with and without other answers queued. A lookup
        answered from the install buffer and still queued at the compare cycle,
-       at 20 timings. A stale completion after ``inv_cpl``.
+       at 20 timings. A completion taken with the invalidation while four others
+       fill the install buffer, so that it leaves its entry after the compare
+       window, with its page in each of the 16 tracker entries in turn: its
+       waiters must get exactly its answer, and before ``inv_cpl``. A stale
+       completion after ``inv_cpl``.
      - 1, 2, 3, E1
      - ``murphi_inv_drain``
    * - ``+test=disable``
@@ -167,7 +178,10 @@ E1 to E6). Protocol cases are the directed sequences written out in
        twice behind a function held by its stale requests, with every other
        one and the tail disabled while queued: the disabled ones must read
        disabled and answer ``DISABLED``, the others must become enabled and
-       miss.
+       miss. Disable at the head of the queue while the sweep waits for a dead
+       request, and at six points of a 256-bucket sweep: the function reads
+       disabled at once and returns no old translation after the next
+       enable.
      - 8, 18, E2
      - ``murphi_disable_entryless``
    * - ``+test=tracker``
@@ -188,7 +202,13 @@ E1 to E6). Protocol cases are the directed sequences written out in
        invalidation asks again for a page installed in that invalidation, and
        the bucket must then still hold all its pages. Two entryless misses of
        one page, given entries 200 cycles apart, send one request: the second
-       passes through the pipeline again and hits the first's install. Finding 20 in all 256 buckets.
+       passes through the pipeline again and hits the first's install in way 4
+       (slice 2). Finding 20 in all 256 buckets, with the victims of the tree
+       PLRU predicted: every bucket is filled in way order, the buckets with
+       an even number of ones in their number hit way 0, and pages 8 and 9 go
+       into the even buckets before the odd ones, so that any two buckets one
+       bit apart replace different ways. Every page that should stay must hit
+       and every victim must miss once.
      - 13, 20, E4
      - ``murphi_install_match``
    * - ``+test=prefetch``
@@ -197,7 +217,9 @@ E1 to E6). Protocol cases are the directed sequences written out in
        across the ring's wrap. An eight-descriptor ring with depth 12, whose
        window covers the ring once and ends at index 4. Disabled ring and
        function. The quarter rule. AHB writes to a ring while its doorbells
-       stream in.
+       stream in. A whole-ring window of a 64-page ring that starts in the
+       first page and wraps back into it, with the other pages warm and an
+       error answer for the first: exactly one request.
      - 17
      -
    * - ``+test=core_reset``
@@ -222,15 +244,21 @@ E1 to E6). Protocol cases are the directed sequences written out in
      -
    * - ``+test=tap``
      - IDCODE, BYPASS, SCAN_CONFIG, Test-Logic-Reset through TMS clearing
-       SCAN_CONFIG, TAP reset in the middle of a scan while lookups run, BIST
-       on good macros with a TAP reset during the run, and
-       traffic after the BIST.
+       SCAN_CONFIG, scans through the pause states and scans of no bits,
+       TAP reset in the middle of a scan while lookups run, BIST on good macros
+       with a TAP reset during the run, and traffic after the BIST. During the
+       run a ring write waits for the context macro and a fabric reset cuts
+       its data phase. The first access after the reset must wait until the
+       write has finished in the core, and the write must take effect.
      - 9, 13
      -
    * - ``+test=por``
      - Power-on reset in mid-traffic. The epoch returns to zero, the held
        invalidation is dropped, the TAP and scan configuration are reset, and
-       the ring registers are kept.
+       the ring registers are kept. Then scan shift with ``fab_clk`` stopped
+       and an AHB read waiting: a fabric reset must still act within four
+       core edges, because the fabric flops run on the core clock pin. A
+       power-on reset and traffic follow.
      - E3
      -
    * - ``+test=bist_fault +sram_bridge=g_slice[2].u_slice.u_tag``
@@ -278,10 +306,9 @@ invalidation every 300 cycles. It is marked by ``window_start_ns`` and
 Results
 -------
 
-The twelve runs were built by the sign-off command's own Verilator 5.046 build
-(``--binary --timing``) and run on the RTL of the working tree. Times are the
-wall time of each run. The four-error limit stops a failing run early, so the
-failing runs were not simulated to their end.
+The twelve runs were built and run by the sign-off command's bench check
+(Verilator 5.046, ``--only lock,design,bench,mutants``) on the RTL of the
+working tree. Times are the wall time of each run on the shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -292,70 +319,71 @@ failing runs were not simulated to their end.
      - result
    * - ``workload``
      - 11
-     - 0.65
+     - 0.64
      - pass (lookup rate 100%, miss rate 100%, hit latency 6 cycles)
    * - ``inval``
-     - 9
-     - 0.47
+     - 13
+     - 0.90
      - pass
    * - ``disable``
-     - 21
-     - 1.18
+     - 34
+     - 2.01
      - pass
    * - ``tracker``
      - 5
      - 0.24
      - pass
    * - ``replace``
-     - 20
-     - 1.13
-     - fail: the second of two entryless misses of one page is answered
-       without a request of its own
+     - 25
+     - 2.05
+     - pass
    * - ``prefetch``
-     - 7
-     - 0.34
+     - 8
+     - 0.40
      - pass
    * - ``core_reset``
      - 5
-     - 0.34
+     - 0.30
      - pass
    * - ``fab_reset``
      - 3
-     - 0.20
+     - 0.15
      - pass
    * - ``tap``
-     - 5
-     - 0.26
-     - fail: waiters answered with the next entry's completion when
-       completions arrive back to back
+     - 31
+     - 1.32
+     - pass
    * - ``por``
-     - 1
-     - 0.07
-     - fail: as ``tap``
+     - 6
+     - 0.27
+     - pass
    * - ``bist_fault``
      - 21
-     - 1.00
+     - 1.02
      - pass
    * - ``random``
      - 16
-     - 0.89
+     - 0.97
      - pass
 
-The runs take 6.8 s together. The ``tap`` run simulates about 26 us once it
-gets past its traffic phase (about 1.5 s), so all twelve stay well inside the
-40-second budget.
+The runs take 10.3 s together, inside the 40-second budget.
+
+Under a sustained miss stream the install buffer does not serve its entries
+in the order of their completions, because it grants its lowest waiting entry
+first. When the ``replace`` run offered all 2,048 pages of its fill at once,
+a debug build showed the completion of one page of bucket 3 (accepted at edge
+4,509) written to the array only at about edge 18,120, after the seven pages
+of that bucket that completed later. No answer at the ports was wrong, but the
+bucket's ways were no longer in completion order, and the predicted victims
+missed. The fill now offers one page index at a time and waits for its
+installs.
 
 Mutants
 -------
 
-The mutants check needs every run to pass with no mutant on, and three runs
-fail on the RTL as it stands. Its baseline also fails on a fourth point: the
-RTL as Yosys reads it loses ring register writes to words 1 to 3, because the
-indexed part-select assignment of the context word merge is written out as a
-select with a negative base, which Verilator drops. The score below was
-therefore taken on the nine passing runs, with that one assignment of the ring
-context rewritten as a case on the word index in a build copy. It took 10
-minutes with four jobs.
+The score is from the sign-off command's mutants check on the RTL of the
+working tree (``--only lock,design,bench,mutants``, four jobs, 10 minutes),
+with every run passing first.
 
 .. list-table::
    :header-rows: 1
@@ -364,11 +392,51 @@ minutes with four jobs.
      - caught
      - bar
    * - all modules
-     - 23 of 30 (2 more proved equivalent)
+     - 29 of 30 (2 more proved equivalent)
      - 26
    * - control logic
-     - 16 of 20
+     - 19 of 20
      - 14
+
+Each survivor of the earlier draw has a directed test that fails with the
+mutant on. The run and the failing check are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - mutant
+     - run
+     - what fails
+   * - drain flag of a completion leaving the tracker, reset inverted
+     - ``inval``
+     - The answers of a completion taken with the invalidation, which left
+       the tracker after the compare window, leave after ``inv_cpl``.
+   * - cancel condition of tracker entry 2 stuck off, so the entry is marked
+       stale
+     - ``inval``
+     - The waiters get the answer of a request sent again, not the answer of
+       the completion taken with the invalidation.
+   * - PLRU row 126 written for bucket 94
+     - ``replace``
+     - Bucket 126 keeps the page that its PLRU chose and loses another.
+   * - retry not capturing the translation of slice 2
+     - ``replace``
+     - A retry that hits way 4 returns a translation the host never gave.
+   * - first page of a prefetch window loaded outside its state
+     - ``prefetch``
+     - The first page of a wrapped window is probed twice and asked for
+       twice.
+   * - fabric clock mux select stuck off, and its test clock stuck low
+     - ``por``
+     - In scan shift with ``fab_clk`` stopped, a fabric reset does not act.
+   * - bridge idle without the request term
+     - ``tap``
+     - The access after a fabric reset overtakes a ring write that waits for
+       BIST, and the write is lost.
+
+Two mutants survive, and neither changes anything that the interface
+specification fixes.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -376,29 +444,224 @@ minutes with four jobs.
 
    * - mutant
      - why it survives
-   * - TAP state compare in the ``test_mode`` clear
-     - Caught in ``tap`` (Test-Logic-Reset through TMS must clear
-       SCAN_CONFIG), which was not among the nine runs.
-   * - install read as the only PLRU write on a miss
-     - Caught in ``replace`` (finding 20 in all 256 buckets), which was not
-       among the nine runs.
-   * - PLRU row 126 forward compare
-     - Needs two updates of bucket 126 in back-to-back cycles, which no run
-       aims at.
-   * - single-page flag of the invalidation engine stuck off
-     - Scans the whole range instead of one bucket. The result is the same and
-       only ``inv_cpl`` comes later, which the specification does not bound.
-   * - fabric clock mux test select and test clock
-     - Act only in scan shift (``test_mode`` and ``scan_en`` high), which the
-       scan shift simulation of the netlist covers.
-   * - prefetch ``page_first_q`` and ``start_q`` case items
-     - Probe requests and ``RING_RUN`` stay exact in every doorbell of
-       ``prefetch`` and ``random`` with the mutant on. Not yet analysed.
-   * - AHB bridge idle without the request term
-     - Differs only when a new transfer starts while an old request is still
-       up after a fabric reset, and the old one then reads as either value.
-   * - cancel of a completion taken with the invalidation, drain mark reset
-     - With the completion and the invalidation at one edge, waiters behind a
-       stalled response port, the ports show the same answers, no resend, and
-       ``inv_cpl`` after the answers. Another path of the tracker and install
-       buffer seems to cover both.
+   * - pending buffer round-robin mask of slot 6 (``after_last``)
+     - Slot 6 counts as not yet served right after it was served. Only the
+       order in which queued answers leave changes, every answer still leaves
+       and with the same content, and the interface leaves the order of
+       responses free.
+   * - prefetch ``start_q`` loaded in every state but ``WINDOW``
+     - The register then takes the head index one cycle earlier, in the last
+       cycle of the context read, when the ring size is already loaded, so it
+       holds the same value at ``WINDOW``. Its other loads come after
+       ``SPLIT`` has used it. No output changes.
+
+The checks added for the TAP pause states and for a disable during a sweep
+were seen to fail on a copy of the RTL with one fault each: Pause-DR going back
+to Shift-DR, Capture-IR ignoring TMS, the sweep's abort state never left, and
+an abort ignored while the sweep waits for the function's requests.
+
+Coverage
+--------
+
+The coverage check (``--only lock,design,coverage``, four jobs) over the
+twelve runs gives 99.4% of lines (1,216 of 1,223) and 99.6% of branches (666
+of 669), against a bar of 90%. What is left cannot be reached by any input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - place
+     - reason
+   * - ``default`` item of the state case in ``atc_ahb_slave``,
+       ``atc_inv_engine`` and ``atc_prefetch``
+     - Each state register has a synchronous reset and is only ever loaded
+       with one of the listed codes, so the unused codes never occur.
+   * - ``index_width`` in ``atc_pkg``
+     - A constant function, evaluated only when the widths are elaborated.
+
+Netlist simulations
+-------------------
+
+The hand-off includes a scan shift and a BIST simulation of the final netlist,
+and a four-state check that no control output is unknown after reset is
+also required. The sign-off command runs the testbench on the netlists in
+two states with the scan inputs held off, so we run these three ourselves. They
+share one harness (``scripts/netsim/netsim_tb.sv``) and run from
+``scripts/netsim.mk`` on the netlist named by ``NETLIST``. The default is the
+final netlist (``build/flow/6_final.v``), and any other netlist of the block can
+be given, for example ``make netsim-shift NETLIST=build/stitch/3_stitch.v``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - target
+     - simulator
+     - passes when
+   * - ``netsim-shift``
+     - Verilator
+     - The traced netlist has eight chains from ``scan_in[i]`` to
+       ``scan_out[i]`` holding every scan flop, and every chain returns its
+       shifted stream bit for bit.
+   * - ``netsim-xcheck``
+     - Icarus
+     - No control output is X or Z at any core clock edge from 100 ns after
+       the resets fall until 1,000 cycles after they rise, and the outputs
+       then hold their idle values.
+   * - ``netsim-bist``
+     - Verilator
+     - A BIST run started through the TAP ends with done, pass and no fail
+       flag, and a run with a bridge fault in one macro ends with done, not
+       pass and exactly that macro's fail flag.
+
+``make netsim`` runs all three. Each step is cut off after ten minutes, and a
+run passes only with a clean exit, a ``NETSIM PASS`` line and no
+``NETSIM FAIL`` line. A missing netlist, tool or model fails the target.
+
+Cell models
+~~~~~~~~~~~
+
+The kit ships Verilog models for the RVT flavour only. Make renames them to the
+LVT and SLVT names at run time, into ``build/netsim``. Icarus uses the kit's
+models as they are, sequential tables included, so flops and latches start at
+X. For Verilator the sequential cells come from two-state models of our own
+(``scripts/netsim/seq_cells.v``), because with the kit's tables a Verilator
+build of the synthesis netlist took 20 minutes and its BIST run never reported
+done. Icarus with the kit's tables and Verilator with our models read the same
+``BIST_STATUS`` (0x003) at the same time (18.7 us) on that netlist. Memories use
+the project's macro model (``sim/fakeram_256x128.sv``), whose words start at X
+in Icarus.
+
+Scan shift
+~~~~~~~~~~
+
+The chains are found in the netlist itself by ``scripts/netsim/scan_chains.tcl``
+(OpenROAD, reading the LEF views and the netlist). From each ``scan_in[i]`` it
+follows the net through buffers, inverters and ``DLLx1`` lockup latches to the
+``SI`` pin of the next scan flop, and then on from that flop's ``QN``. Other
+loads of a net are functional and are passed over. It fails when a chain stops
+before a ``scan_out`` port, forks to two scan inputs, comes back to a flop
+already seen, or ends at another chain's port, when a scan flop is on no chain,
+and when there are not eight chains. It writes the length of each chain and
+whether its output is inverted, which is the parity of its flops (each
+``SDFHx1`` inverts, as it has only ``QN``) and its inverters.
+
+The harness resets the block, reads IDCODE, writes ``SCAN_CONFIG`` = 01
+(``test_mode`` on, override off) and reads it back. It then stops both clocks,
+raises ``scan_en`` and shifts on the ``core_clk`` pin alone at 200 MHz.
+``scan_in`` changes after the falling edge and ``scan_out`` is strobed 0.1 ns
+ahead of the rising edge. Chain i takes 0011 repeated, rotated by i bits, for
+its length plus four cycles, and then a single one at a cycle of its own, so a
+chain of the wrong length and two crossed chains both read back wrong. Before
+edge n, ``scan_out[i]`` must equal the bit driven before edge n - L, inverted if
+the chain inverts (L is the chain length). Verilator has no X, so every flop
+starts at a random value instead (``+verilator+rand+reset+2``), and a
+``scan_out`` bit that does not come from the shifted stream shows as a
+mismatch.
+
+Reset X check
+~~~~~~~~~~~~~
+
+All four resets are low from time zero for 120 ns with the three clocks
+running. That is six TCK edges and more, against the two edges that a domain
+needs to enter reset. They rise together, and the block then idles for 1,000
+core cycles, which covers the 256-cycle init sweep. Every input is low except
+``tms``, ``ahb_hready`` and the ready inputs of the output channels, which are
+high. These ten outputs are judged at every falling edge of ``core_clk`` from
+100 ns on:
+
+``dma_req_ready``, ``dma_rsp_valid``, ``db_ready``, ``ats_req_valid``,
+``ats_cpl_ready``, ``inv_req_ready``, ``inv_cpl_valid``, ``ahb_hreadyout``,
+``ahb_hresp`` and ``tdo``.
+
+At the end they must read 1, 0, 1, 0, 1, 1, 0, 1, 0 and 0. Payloads
+(``dma_rsp_*``, ``ats_req_*`` fields, ``inv_cpl_*`` fields, ``ahb_hrdata``)
+and ``scan_out`` may stay unknown while their valid is low, so their unknown
+bits are counted and printed but not judged.
+
+BIST through the TAP
+~~~~~~~~~~~~~~~~~~~~
+
+The harness resets the block, waits for ``dma_req_ready`` so that the block is
+idle, reads IDCODE and checks that ``BIST_STATUS`` reads zero. It writes 1
+through ``BIST_RUN`` and then reads ``BIST_STATUS`` every microsecond, for up to
+60 us, until done is set. The second run adds
+``+sram_bridge=g_slice[2].u_slice.u_tag``, which the macro model turns into an
+AND bridge between bits 3 and 4 of the tag macro of slice 2, and expects fail
+flag 2 alone (``+expect_fail=2``). The target first checks that this text
+matches exactly one ``fakeram_256x128`` instance of the netlist. A run takes
+about 18.7 us of simulated time from the start to done.
+
+Results
+~~~~~~~
+
+The final netlist has not been written yet, so these runs are on the
+synthesis netlist and on two netlists of the scan stage: the chains as first
+stitched (``build/stitch/3_stitch.v``) and as stitched again after the clock
+tree (``build/stitch/4_2_restitch.v``). Wall times are on the shared machine
+with four threads for the Verilator build. The Verilator build serves both
+``netsim-shift`` and ``netsim-bist`` and took 2.5 to 3.5 minutes. ``make netsim``
+took 4.5 to 5 minutes for one netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - netlist
+     - ``netsim-shift``
+     - ``netsim-xcheck``
+     - ``netsim-bist``
+   * - synthesis
+     - fail, as expected before stitching: no ``scan_in`` reaches a scan flop
+     - pass (53 s)
+     - pass, and flag 2 alone with the bridge (2.0 s and 2.5 s)
+   * - first stitch
+     - pass, chains of 1,739, 1,739 and six of 1,738 flops, one lockup latch
+       on chain 0 (3.6 s)
+     - pass (63 s)
+     - pass, and flag 2 alone with the bridge (7 s and 8 s)
+   * - stitch after the clock tree
+     - pass, same lengths (2.7 s)
+     - pass (63 s)
+     - pass, and flag 2 alone with the bridge (4.6 s and 4.4 s)
+
+Every BIST run read done 18.7 us after its start. The X check left 168
+(synthesis) and 176 (stitched) payload and ``scan_out`` bits unknown at the
+end, every one of them behind a low valid.
+
+Each check was seen to fail on a bad input. The inputs were full-size
+netlists edited for the purpose in the build folder: a copy of the scan
+netlist stitched by name for the shift, and the synthesis netlist for the X
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - result
+   * - ``SI`` of one flop tied low
+     - The trace fails: chain 4 broken after flop 44, and 1,695 of 13,906 scan
+       flops on no chain.
+   * - ``SE`` of one flop tied low
+     - The trace passes, and the shift fails on chain 1 from cycle 1,739 on.
+   * - the driver of ``ahb_hresp`` removed
+     - The X check fails: ``ahb_hresp`` unknown, idle value ``z``.
+   * - ``inv_cpl_valid`` driven from a pending-buffer flop that has no reset
+     - The X check fails: ``inv_cpl_valid`` unknown.
+   * - bridge fault in slice 2, flag 3 expected
+     - The fault run fails: flags 000000100 read, 000001000 expected.
+   * - bridge text naming no macro, or two
+     - The target stops before the run.
+   * - no netlist at ``NETLIST``
+     - Make stops with no rule to make it.
+
+The first version of the X check passed the netlist without a driver for
+``ahb_hresp``, because it read the outputs through a two-state function. That
+was fixed before any of the results above.
+
+Not covered here: the shift runs in two states only, so an X on ``scan_out``
+shows as a mismatch only when the random start makes it differ. Icarus would
+keep the X, but its BIST run alone took 5 minutes 20 seconds on the synthesis
+netlist. The final netlist will be run when the flow writes it.

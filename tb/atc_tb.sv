@@ -102,16 +102,19 @@ module atc_tb;
   // clocks
 
   real core_period_ns = 0.88889;
+  bit  core_clk_stopped = 0;
+  bit  fab_clk_stopped = 0;
 
+  // a stopped clock stays low
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     forever begin
-      #(core_period_ns / 2.0) core_clk = 1;
+      #(core_period_ns / 2.0) core_clk = !core_clk_stopped;
       #(core_period_ns / 2.0) core_clk = 0;
     end
   end
 
-  initial forever #1.25 fab_clk = ~fab_clk;
+  initial forever #1.25 fab_clk = !fab_clk_stopped && !fab_clk;
 
   initial forever #10 tck = ~tck;
 
@@ -228,6 +231,7 @@ module atc_tb;
   int  host_error_once [key_t];
   int  host_error_percent = 0;
   bit [1:0] host_large [key_t];
+  longint host_key_due [key_t];
   int  next_itag = 0;
 
   // statistics and phase counters
@@ -460,6 +464,12 @@ module atc_tb;
     end
     latency = host_latency + (host_jitter > 0 ? random_range(0, host_jitter) : 0);
     item.due = cycle + latency;
+
+    // a test can set the exact edge of one page's completion: due d transfers at edge d + 1
+    if (host_key_due.exists(key)) begin
+      item.due = host_key_due[key];
+      host_key_due.delete(key);
+    end
     host_schedule(item);
   endfunction
 
@@ -657,6 +667,7 @@ module atc_tb;
   bit        fab_prev_hresp = 0;
   bit        fab_prev_stable = 0;
   bit        ahb_busy = 0;
+  int        ahb_wait_limit = 4000;
   event      fab_sampled;
 
   always @(posedge fab_clk) begin
@@ -739,7 +750,7 @@ module atc_tb;
         end
         first = 0;
         waited++;
-        if (waited > 4000) begin
+        if (waited > ahb_wait_limit) begin
           fail($sformatf("AHB access to 0x%04h never completed", address));
           result = AHB_ABORTED;
           break;
@@ -961,6 +972,41 @@ module atc_tb;
     tap_step(1, 0, unused);
     tap_step(0, 0, unused);
     data_out = shifted;
+  endtask
+
+  // Scan through the pause states: Capture, Shift to bit split, Exit1, two
+  // cycles in Pause, Exit2, Shift to the end, then Exit1, Pause, Exit2 and
+  // Update. A length of zero goes from Capture straight to Exit1.
+  task automatic tap_scan_paused(bit ir, bit [63:0] data_in, int length, int split, output bit [63:0] data_out);
+    bit unused;
+    bit out_bit;
+    data_out = '0;
+    tap_idle();
+    tap_step(1, 0, unused);
+    if (ir)
+      tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    if (length == 0) begin
+      tap_step(1, 0, unused);
+      tap_step(1, 0, unused);
+      tap_step(0, 0, unused);
+      return;
+    end
+    tap_step(0, 0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == split - 1 || i == length - 1, data_in[i], out_bit);
+      data_out = data_out | (64'(out_bit) << i);
+      if (i == split - 1 && i != length - 1) begin
+        tap_step(0, 0, unused);
+        tap_step(0, 0, unused);
+        tap_step(1, 0, unused);
+        tap_step(0, 0, unused);
+      end
+    end
+    tap_step(0, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
   endtask
 
   task automatic tap_instruction(bit [3:0] code);

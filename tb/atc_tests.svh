@@ -244,6 +244,46 @@
       wait_quiet();
     end
 
+    // A completion taken with the invalidation while four others fill the
+    // install buffer waits in its entry well past the compare. Its waiters
+    // must still get exactly its answer, and before inv_cpl. Requests held at
+    // the host move the page through every tracker entry, and every other
+    // round the answers of the four others are queued as well.
+    for (int round = 0; round < 16; round++) begin
+      longint due;
+      int held_count;
+      int position;
+      page = test_page(4, 8, 16 * round);
+      held_count = round > 4 ? round - 4 : 0;
+      position = round - held_count;
+      request_log.delete();
+      for (int i = 0; i < held_count; i++) begin
+        host_hold_key[make_key(4, test_page(4, 9, 16 * round + i))] = 1;
+        lookup(4, test_page(4, 9, 16 * round + i));
+      end
+      wait_requests(held_count);
+      due = cycle + 120;
+      for (int i = 0; i < 5; i++)
+        if (i == position) begin
+          host_key_due[make_key(4, page)] = due;
+          repeat (3) lookup(4, page);
+        end else begin
+          host_key_due[make_key(4, page + 52'(i + 1))] = due - 5 + (i < position ? i + 1 : i);
+          lookup(4, page + 52'(i + 1));
+        end
+      wait_requests(held_count + 5);
+      inv = invalidate_at(4, page, due + 1);
+      wait_until(round % 2 == 0 ? due - 8 : due + 9);
+      rsp_ready_mode = READY_LOW;
+      wait_cycles(150);
+      rsp_ready_mode = READY_HIGH;
+      for (int i = 0; i < held_count; i++)
+        host_hold_key[make_key(4, test_page(4, 9, 16 * round + i))] = 0;
+      wait_quiet();
+      if (inv.t_acc != due + 1)
+        fail($sformatf("invalidation accepted at %0d, not with its completion at %0d", inv.t_acc, due + 1));
+    end
+
     // murphi_inv_drain: a lookup answered from the install buffer is still in
     // the response queue at the compare cycle
     host_latency = 30;
@@ -422,6 +462,50 @@
     for (int i = 0; i < 10; i++)
       lookup(7, pages[i]);
     wait_quiet();
+
+    // Disable at the head of the enable queue, first while the sweep waits
+    // for a dead request, then at several points of a 256-bucket sweep. The
+    // function must read disabled at once, answer DISABLED, and return none
+    // of its old translations after the next enable.
+    setup_function(28, 8'h68, 2);
+    host_hold_key[make_key(28, test_page(28, 1, 0))] = 1;
+    lookup(28, test_page(28, 1, 0));
+    wait_requests(1);
+    disable_function(28);
+    reg_write(ADDR_FUNC_CTRL + 4 * 28, 32'd1);
+    wait_cycles(60);
+    reg_read(ADDR_FUNC_CTRL + 4 * 28, value);
+    disable_function(28);
+    reg_read(ADDR_FUNC_CTRL + 4 * 28, value);
+    host_hold_key[make_key(28, test_page(28, 1, 0))] = 0;
+    wait_quiet();
+    setup_function(28, 8'h68, 2);
+    lookup(28, test_page(28, 1, 0));
+    wait_quiet();
+
+    host_latency = 20;
+    setup_function(29, 8'h00, 8);
+    pages.delete();
+    for (int i = 0; i < 24; i++)
+      pages.push_back(test_page(29, 1, i));
+    warm_pages(29, pages);
+    for (int round = 0; round < 6; round++) begin
+      disable_function(29);
+      reg_write(ADDR_FUNC_CTRL + 4 * 29, 32'd1);
+      wait_cycles(200 + 97 * round);
+      disable_function(29);
+      reg_read(ADDR_FUNC_CTRL + 4 * 29, value);
+      foreach (pages[i])
+        lookup(29, pages[i]);
+      wait_quiet();
+      reg_write(ADDR_FUNC_CTRL + 4 * 29, 32'd1);
+      wait_enabled(29);
+      foreach (pages[i])
+        lookup(29, pages[i]);
+      wait_quiet();
+    end
+    disable_function(28);
+    disable_function(29);
 
     // every function through the enable queue, with unlinks in the middle
     // and at the tail while a blocker at the head waits for its requests
@@ -639,6 +723,30 @@
     return page | 52'(8'(b) ^ page_hash(page));
   endfunction
 
+  function automatic bit bucket_odd(int b);
+    return $countones(8'(b)) % 2 == 1;
+  endfunction
+
+  // Tree PLRU over eight ways: a root, two halves and four way pairs, each
+  // node pointing away from the way used last
+  function automatic bit [2:0] plru_victim(bit [6:0] row);
+    bit [2:0] way;
+    way[2] = row[0];
+    way[1] = row[0] ? row[2] : row[1];
+    way[0] = row[3 + {way[2], way[1]}];
+    return way;
+  endfunction
+
+  function automatic bit [6:0] plru_touch(bit [6:0] row, bit [2:0] way);
+    row[0] = !way[2];
+    if (way[2])
+      row[2] = !way[1];
+    else
+      row[1] = !way[1];
+    row[3 + {way[2], way[1]}] = !way[0];
+    return row;
+  endfunction
+
   // The bucket of a one-bucket function holds fill and the extra pages, and one
   // more page fits in. A page installed twice would push one of them out.
   task automatic check_bucket_holds(int f, bit [51:0] fill [$], bit [51:0] extra_a, bit [51:0] extra_b,
@@ -667,7 +775,13 @@
     bit [51:0] page_k;
     longint t_sent;
     int done_before;
-    int evicted;
+    int evicted_count;
+    int count;
+    int others [2] = '{10, 18};
+    int way_page [256][8];
+    bit [6:0] plru_row [256];
+    int evicted [256][$];
+    bit [2:0] victim;
     host_latency = 20;
     setup_function(10, 8'h11, 0);
 
@@ -696,9 +810,9 @@
     foreach (fill[i])
       lookup(10, fill[i]);
     wait_quiet();
-    evicted = request_log.size();
-    if (evicted != 2)
-      fail($sformatf("%0d of eight old entries were replaced by two installs, expected 2", evicted));
+    evicted_count = request_log.size();
+    if (evicted_count != 2)
+      fail($sformatf("%0d of eight old entries were replaced by two installs, expected 2", evicted_count));
 
     // start again from an empty bucket
     done_before = inv_cpl_count;
@@ -761,12 +875,13 @@
 
     // review E4: two entryless misses of one page; the second gets its entry
     // after the first was installed and its window had ended, so it goes
-    // through the pipeline again and hits
+    // through the pipeline again and hits. Four ways are filled first, so
+    // that the page lands in way 4 and the retry hits in slice 2.
     done_before = inv_cpl_count;
     void'(invalidate(10, 0, 0, 1));
     wait_inv_done(done_before, 1000, "global invalidation");
     fill.push_back(test_page(10, 3, 12));
-    warm_pages(10, fill);
+    warm_pages(10, fill[0:3]);
     setup_function(18, 8'h80, 4);
     for (int i = 0; i <= model.depth; i++)
       host_hold_key[make_key(18, test_page(18, 1, i))] = 1;
@@ -790,6 +905,7 @@
       host_hold_key[make_key(18, test_page(18, 1, i))] = 0;
     wait_quiet();
     wait_cycles(INSTALL_SETTLE);
+    warm_pages(10, fill[4:5]);
     check_bucket_holds(10, fill, page_b, page_b, test_page(10, 3, 11), "after two entryless misses of one page");
 
     // replacement under steady pressure
@@ -797,28 +913,71 @@
       lookup(10, test_page(10, 4, random_range(0, 15)));
     wait_quiet();
 
-    // finding 20 in every bucket: fill with eight pages, then two installs
-    // one after the other must both stay
+    // finding 20 in every bucket, with the victims predicted by the tree
+    // PLRU. The other functions' entries go first, and each page index is
+    // installed in every bucket before the next, so that every bucket fills
+    // in way order. Buckets with an even number of ones in their number then
+    // hit way 0, so that buckets one bit apart choose different victims, and
+    // pages 8 and 9 go into the even buckets before the odd ones.
+    foreach (others[k]) begin
+      done_before = inv_cpl_count;
+      void'(invalidate(6'(others[k]), 0, 0, 1));
+      wait_inv_done(done_before, 3000, "global invalidation");
+    end
     setup_function(19, 8'h00, 8);
-    for (int i = 0; i < 8; i++)
-      for (int b = 0; b < 256; b++)
+    for (int i = 0; i < 8; i++) begin
+      for (int b = 0; b < 256; b++) begin
         lookup(19, page_in_bucket(19, b, i));
-    wait_quiet();
-    wait_cycles(INSTALL_SETTLE);
-    for (int i = 8; i < 10; i++) begin
-      for (int b = 0; b < 256; b++)
-        lookup(19, page_in_bucket(19, b, i));
+        way_page[b][i] = i;
+        plru_row[b] = plru_touch(plru_row[b], 3'(i));
+      end
       wait_quiet();
       wait_cycles(INSTALL_SETTLE);
     end
+    for (int b = 0; b < 256; b++)
+      if (!bucket_odd(b)) begin
+        lookup(19, page_in_bucket(19, b, 0));
+        plru_row[b] = plru_touch(plru_row[b], 3'd0);
+      end
+    wait_quiet();
+    for (int i = 8; i < 10; i++)
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int b = 0; b < 256; b++)
+          if (bucket_odd(b) == parity) begin
+            victim = plru_victim(plru_row[b]);
+            evicted[b].push_back(way_page[b][victim]);
+            way_page[b][victim] = i;
+            plru_row[b] = plru_touch(plru_row[b], victim);
+            lookup(19, page_in_bucket(19, b, i));
+          end
+        wait_quiet();
+        wait_cycles(INSTALL_SETTLE);
+      end
+
+    // every page that should be there hits, and every victim misses once
     request_log.delete();
-    for (int b = 0; b < 256; b++) begin
-      lookup(19, page_in_bucket(19, b, 8));
-      lookup(19, page_in_bucket(19, b, 9));
-    end
+    for (int b = 0; b < 256; b++)
+      for (int w = 0; w < 8; w++)
+        lookup(19, page_in_bucket(19, b, way_page[b][w]));
     wait_quiet();
     if (request_log.size() != 0)
-      fail($sformatf("%0d of 512 pages installed last into full buckets were evicted", request_log.size()));
+      fail($sformatf("%0d of the 2048 pages that the PLRU should have kept were evicted (first: func %0d page 0x%0h)",
+                     request_log.size(), request_log[0].func, request_log[0].page));
+    request_log.delete();
+    for (int b = 0; b < 256; b++)
+      foreach (evicted[b][k])
+        lookup(19, page_in_bucket(19, b, evicted[b][k]));
+    wait_quiet();
+    count = 0;
+    for (int b = 0; b < 256; b++)
+      foreach (evicted[b][k])
+        if (logged_requests(19, page_in_bucket(19, b, evicted[b][k])) != 1) begin
+          if (count == 0)
+            fail($sformatf("bucket %0d kept page %0d, which the PLRU chose as a victim", b, evicted[b][k]));
+          count++;
+        end
+    if (count > 1)
+      fail($sformatf("%0d predicted victims in all were still in their buckets", count));
   endtask
 
   // ------------------------------------------------------------------
@@ -1003,6 +1162,28 @@
     reg_read(ADDR_RING + 16 * 3 + 12, value);
     if (value[31:16] != 10)
       fail($sformatf("last prefetched index %0d after doorbell 5 with depth 6, expected 10", value[31:16]));
+    wait_quiet();
+
+    // A window of the whole ring that starts in the ring's first page wraps
+    // back into that page, which must not be probed a second time. The other
+    // 63 pages are warm, and the host answers the first page with an error at
+    // once, so a second probe would find nothing and ask again.
+    host_latency = 2;
+    done_before = inv_cpl_count;
+    void'(invalidate(11, 0, 0, 1));
+    wait_inv_done(done_before, 1000, "global invalidation");
+    program_ring(12, 64'h0000_0048_0000_0000, 8, 10, 11, 256);
+    base_page = 52'h0_0000_0480_0000;
+    for (int i = 1; i < 64; i++)
+      lookup(11, base_page + 52'(i));
+    wait_quiet();
+    wait_cycles(INSTALL_SETTLE);
+    host_error_once[make_key(11, base_page)] = 1;
+    request_log.delete();
+    ring_doorbell(12, 1);
+    expected.delete();
+    expected.push_back(base_page);
+    expect_probe_requests(11, expected, "doorbell 1 on a 64-page ring that wraps into its first page");
     wait_quiet();
   endtask
 
@@ -1280,6 +1461,9 @@
   task automatic test_tap();
     bit [63:0] value;
     bit [31:0] data;
+    int result;
+    longint t_start;
+    longint t_end;
     bit [51:0] warm [$];
     bit [10:0] status;
     bit unused;
@@ -1300,9 +1484,26 @@
     tap_reset();
     check_idcode(0);
 
+    // scans through the pause states, and scans of no bits, which update the
+    // register with what it captured (SCAN_CONFIG keeps 01, and the
+    // instruction becomes IDCODE)
+    tap_scan_paused(1, 64'h1, 4, 3, value);
+    if (value[3:0] != 4'b0001)
+      fail($sformatf("instruction register captured %b in a paused scan, expected 0001", value[3:0]));
+    tap_scan_paused(0, 64'h0, 32, 13, value);
+    if (value[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE read 0x%08x in a paused scan, expected 0x%08x", value[31:0], IDCODE_VALUE));
+    tap_scan_paused(1, 64'h2, 4, 2, value);
+    tap_scan_paused(0, 64'h1, 2, 1, value);
+    if (value[1:0] != 2'b00)
+      fail($sformatf("SCAN_CONFIG read %b in a paused scan, expected 00", value[1:0]));
+    tap_scan_paused(0, 64'h0, 0, 0, value);
+    tap_scan_paused(1, 64'h0, 0, 0, value);
+    check_idcode(0);
+
     // The clock-gate override leaves the function undefined, so only
     // test_mode is left set while lookups run.
-    scan_config_access(2'b01, 2'b00);
+    scan_config_access(2'b01, 2'b01);
 
     // TAP reset in the middle of a scan while lookups run
     host_latency = 40;
@@ -1326,7 +1527,10 @@
     scan_config_access(2'b00, 2'b00);
     wait_quiet();
 
-    // BIST with a TAP reset in the middle of the run
+    // BIST with a TAP reset in the middle of the run. A ring write waits in
+    // the bridge for the context macro, a fabric reset cuts its data phase,
+    // and the first access after the reset must wait until the write has
+    // finished in the core.
     bist_start();
     fork
       begin
@@ -1338,6 +1542,28 @@
         #45;
         trst_n = 1;
         tap_reset();
+      end
+      begin
+        wait_cycles(7000);
+        fork
+          ahb_transfer(1, ADDR_RING + 16 * 20, 32'h5EED_1234, 3'd2, data, result, t_start, t_end);
+          begin
+            repeat (200) @(negedge fab_clk);
+            fab_rst_n = 0;
+          end
+        join
+        if (result != AHB_ABORTED)
+          fail("a ring write during BIST completed before the run ended");
+        repeat (4) @(posedge fab_clk);
+        @(negedge fab_clk);
+        fab_rst_n = 1;
+        repeat (4) @(posedge fab_clk);
+        ahb_wait_limit = 12000;
+        ahb_transfer(0, ADDR_ATC_ID, 32'h0, 3'd2, data, result, t_start, t_end);
+        ahb_wait_limit = 4000;
+        if (result != AHB_OKAY || data != ATC_ID_VALUE)
+          fail($sformatf("ATC_ID read after a fabric reset behind a waiting ring write: result %0d, value 0x%08x",
+                         result, data));
       end
     join
     forever begin
@@ -1354,6 +1580,11 @@
     bist_start_cycle = -1;
     model.bist_phase = 0;
 
+    // the write cut by the fabric reset took effect after the run
+    model.rings[20].regs[0] = 32'h5EED_1234;
+    model.rings[20].known[0] = 1;
+    reg_read(ADDR_RING + 16 * 20, data);
+
     // normal traffic after the BIST and its init sweep
     program_ring(2, 64'h0000_0070_0000_0000, 4, 12, 15, 4);
     reg_read(ADDR_FUNC_CTRL + 4 * 15, data);
@@ -1369,6 +1600,10 @@
 
   task automatic test_por();
     bit [31:0] value;
+    bit [31:0] data;
+    int result;
+    longint t_start;
+    longint t_end;
     bit [63:0] scan;
     bit [51:0] warm [$];
     host_latency = 60;
@@ -1410,6 +1645,60 @@
     scan_config_access(2'b00, 2'b00);
     setup_function(16, 8'h30, 3);
     host_hold_all = 0;
+    for (int i = 0; i < 16; i++)
+      lookup(16, warm[i]);
+    wait_quiet();
+
+    // Scan shift: with test_mode and scan_en high the fabric flops run on the
+    // core clock pin, so a fabric reset takes effect with fab_clk stopped.
+    // An AHB read is left waiting first, which a stopped fabric domain would
+    // hold. The tester stops both clocks while scan_en changes. The block's
+    // state is undefined after the shift, so nothing but the AHB outputs is
+    // judged until a power-on reset has acted.
+    scan_config_access(2'b01, 2'b00);
+    rsp_ready_mode = READY_LOW;
+    ats_ready_mode = READY_LOW;
+    inv_cpl_ready_mode = READY_LOW;
+    fork
+      ahb_transfer(0, ADDR_RING + 16 * 8 + 12, 32'h0, 3'd2, data, result, t_start, t_end);
+      begin
+        repeat (5) @(posedge fab_clk);
+        core_clk_stopped = 1;
+        fab_clk_stopped = 1;
+        #10;
+        checks_on = 0;
+        scan_en = 1;
+        #5;
+        core_clk_stopped = 0;
+        repeat (2) @(posedge core_clk);
+        #0.2;
+        fab_rst_n = 0;
+        repeat (4) @(posedge core_clk);
+        @(negedge core_clk);
+        if (!ahb_hreadyout || ahb_hresp)
+          fail($sformatf("fabric reset in scan shift with fab_clk stopped: hreadyout %b hresp %b after four core edges",
+                         ahb_hreadyout, ahb_hresp));
+        core_clk_stopped = 1;
+        #10;
+        scan_en = 0;
+        por_n = 0;
+        #5;
+        core_clk_stopped = 0;
+        fab_clk_stopped = 0;
+      end
+    join
+    #50;
+    checks_on = 1;
+    #70;
+    por_n = 1;
+    fab_rst_n = 1;
+    rsp_ready_mode = READY_HIGH;
+    ats_ready_mode = READY_HIGH;
+    inv_cpl_ready_mode = READY_HIGH;
+    wait_core_up();
+    check_idcode(0);
+    scan_config_access(2'b00, 2'b00);
+    setup_function(16, 8'h30, 3);
     for (int i = 0; i < 16; i++)
       lookup(16, warm[i]);
     wait_quiet();
