@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_wire_parasitics
+set_wire_rc -clock -layer M5
 set_dont_use $place_dont_use
 set_routing_layers -signal $signal_layer_min-$signal_layer_max \
   -clock $clock_layer_min-$signal_layer_max
@@ -33,9 +34,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
 
+# Hold only. Setup repair on global-route parasitics with both corners
+# loaded is too slow at this size, so setup is left to the tree stage and
+# to an ECO on the routed database.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 20 -max_passes 20
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt

@@ -108,3 +108,43 @@ to_ns = "window_end_ns"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch between the core and fabric flops of scan chain 0"
+
+# clock-domain crossings
+
+[[crossing]]
+scheme = "static"
+modes = ["tap"]
+from = ["dma_*", "ats_*", "inv_*", "db_*", "ahb_*"]
+reason = "in tap mode the tester holds every functional input still and only the TAP pins and clocks move"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n", "por_n"]
+to = ["u_core_reset.sync*", "u_fab_reset.sync*", "u_core_por.sync*", "u_fab_por.sync*"]
+reason = "each reset pin is asserted asynchronously and released through a two-flop synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["por_n", "trst_n"]
+to = ["u_tap.*"]
+reason = "the TAP resets asynchronously as IEEE 1149.1 asks; TMS is held high while the reset is released, so the controller stays in Test-Logic-Reset whatever edge TCK takes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request", "u_reg_bridge.acknowledge", "u_tap.bist_request", "u_bist.run_acknowledge", "u_bist.status_done", "u_bist.status_pass", "u_core.g_slice[*].u_slice.u_tag.bist_fail", "u_core.g_slice[*].u_slice.u_translation.bist_fail", "u_ring_context.u_context_sram.bist_fail"]
+reason = "request and acknowledge of the register bridge and of the BIST start, and the BIST status, each bit through a two-flop synchronizer; the status bits are stable before done rises and are shown one TCK cycle after done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.reg_address", "u_reg_bridge.reg_wdata", "u_reg_bridge.reg_write"]
+reason = "held in fabric flops from the request's toggle until its acknowledge returns; the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.response_rdata", "u_reg_bridge.response_error"]
+reason = "held in core flops until the next request; the fabric side takes them only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.clock_gate_override"]
+reason = "TAP register that forces every clock gate open for test; the interface leaves the function undefined while it changes, and it is bounded to one TCK period in the constraints"
