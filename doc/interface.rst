@@ -297,7 +297,8 @@ AHB-Lite register port (``ahb_``)
 AHB-Lite slave on ``fab_clk``: ``ahb_hsel``, ``ahb_haddr[13:0]``,
 ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
 ``ahb_hready`` (in), and ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
-(out). Only single 32-bit transfers are supported. A transfer with ``ahb_hsize``
+(out). Only single 32-bit transfers are supported. The slave reads only
+``ahb_htrans[1]``, so SEQ is taken as NONSEQ and BUSY as IDLE. A transfer with ``ahb_hsize``
 other than 2, or an address that is not word-aligned or not in the map, gets
 the two-cycle ERROR response and has no effect. Every register access waits
 for the core (``ahb_hreadyout`` low) and takes about ten ``fab_clk`` cycles.

@@ -22,7 +22,6 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$signal_layer_max 0.20
 
-pin_access
 global_route -congestion_iterations 100 \
   -congestion_report_file $build_dir/5_1_congestion.rpt
 write_db $build_dir/5_1_grt_first.odb

@@ -148,3 +148,23 @@ reason = "held in core flops until the next request; the fabric side takes them 
 scheme = "static"
 from = ["u_tap.clock_gate_override"]
 reason = "TAP register that forces every clock gate open for test; the interface leaves the function undefined while it changes, and it is bounded to one TCK period in the constraints"
+
+[[allow]]
+what = "constant_output"
+names = ["ats_req_tag[4]", "ats_req_tag[5]"]
+reason = "bits 5:0 of the tag carry the tracker entry, and with TRACKER_DEPTH 16 the entry needs only bits 3:0"
+
+[[allow]]
+what = "unread_input"
+names = ["dma_req_iova[0]", "dma_req_iova[1]", "dma_req_iova[2]", "dma_req_iova[3]", "dma_req_iova[4]", "dma_req_iova[5]", "dma_req_iova[6]", "dma_req_iova[7]", "dma_req_iova[8]", "dma_req_iova[9]", "dma_req_iova[10]", "dma_req_iova[11]"]
+reason = "the page offset, which the DMA hub keeps; the interface specification leaves bits 11:0 unused"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only bit 1 of HTRANS decides a transfer"
+
+[[allow]]
+what = "unread_input"
+names = ["db_head[15]"]
+reason = "rings hold at most 2^15 descriptors and indices are taken modulo the ring size, so bit 15 of the head never counts"

@@ -365,37 +365,42 @@ module atc_tb;
         $display("%0d doorbell ring %0d head %0d", cycle, db_ring, db_head);
     end
 
-    // transfers, in an order that lets same-edge events see each other
-    if (inv_req_valid && inv_req_ready) begin
-      inv_req_fire = 1;
-      inv_accept_count++;
-      model.inv_accept(cycle, inv_req_itag, inv_req_func, inv_req_page, inv_req_size, inv_req_global);
-    end
-    if (ats_cpl_valid && ats_cpl_ready) begin
-      cpl_fire = 1;
-      void'(model.completion(cycle, ats_cpl_tag, ats_cpl_status, ats_cpl_page, ats_cpl_size, ats_cpl_perm,
-                             cpl_current.stamp, cpl_current.func, cpl_current.page, cpl_current.bogus));
-    end
-    if (ats_req_valid && ats_req_ready)
-      record_request();
-    if (dma_req_valid && dma_req_ready) begin
-      dma_req_fire = 1;
-      model.lookup_accept(cycle, dma_req_tag, dma_req_func, dma_req_iova);
-      if (measure_on)
-        measure_accepted++;
-    end
-    if (measure_on && dma_req_valid)
-      measure_offered++;
-    if (dma_rsp_valid && dma_rsp_ready)
-      record_response();
-    if (inv_cpl_valid && inv_cpl_ready) begin
-      inv_cpl_count++;
-      model.inv_complete(cycle, inv_cpl_func, inv_cpl_itag);
-    end
-    if (db_valid && db_ready) begin
-      db_fire = 1;
-      doorbell_count++;
-      model.doorbell(cycle, db_ring, db_head);
+    // Transfers
+    // A netlist starts from random flop values, so nothing that moves before
+    // the power-on reset has acted counts as a transfer. The order lets
+    // same-edge events see each other.
+    if (checks_on) begin
+      if (inv_req_valid && inv_req_ready) begin
+        inv_req_fire = 1;
+        inv_accept_count++;
+        model.inv_accept(cycle, inv_req_itag, inv_req_func, inv_req_page, inv_req_size, inv_req_global);
+      end
+      if (ats_cpl_valid && ats_cpl_ready) begin
+        cpl_fire = 1;
+        void'(model.completion(cycle, ats_cpl_tag, ats_cpl_status, ats_cpl_page, ats_cpl_size, ats_cpl_perm,
+                               cpl_current.stamp, cpl_current.func, cpl_current.page, cpl_current.bogus));
+      end
+      if (ats_req_valid && ats_req_ready)
+        record_request();
+      if (dma_req_valid && dma_req_ready) begin
+        dma_req_fire = 1;
+        model.lookup_accept(cycle, dma_req_tag, dma_req_func, dma_req_iova);
+        if (measure_on)
+          measure_accepted++;
+      end
+      if (measure_on && dma_req_valid)
+        measure_offered++;
+      if (dma_rsp_valid && dma_rsp_ready)
+        record_response();
+      if (inv_cpl_valid && inv_cpl_ready) begin
+        inv_cpl_count++;
+        model.inv_complete(cycle, inv_cpl_func, inv_cpl_itag);
+      end
+      if (db_valid && db_ready) begin
+        db_fire = 1;
+        doorbell_count++;
+        model.doorbell(cycle, db_ring, db_head);
+      end
     end
 
     // the reset acts once it has passed the synchronizer
