@@ -12,15 +12,54 @@ set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_wire_rc -clock -layer M5
 set_dont_use $place_dont_use
-set_routing_layers -signal $signal_layer_min-$signal_layer_max \
-  -clock $clock_layer_min-$signal_layer_max
-estimate_parasitics -placement
 
 # scan_en is released, so that the shift paths from each flop to the next
-# one's SI get their hold repair too. test_mode stays low, so the fabric
-# clock mux keeps its functional input.
+# one's SI are timed for hold too. test_mode stays low, so the fabric clock
+# mux keeps its functional input.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+
+# Delay buffers at the failing endpoints
+# repair_timing -hold recomputes the worst slack after every buffer, which
+# took minutes an endpoint here, and had not finished its first of some
+# 4,900 endpoints' pass after 30 minutes. Instead each round inserts
+# buffers right in front of every endpoint short of the margin at the fast
+# corner, one for each 12 ps missing and at most four, and then times the
+# whole design once. A D pin takes buffers only where its setup slack at the
+# slow corner pays for them.
+set hold_margin 15.0
+set buffer_delay 12.0
+set buffer_cell BUFx2_ASAP7_75t_R
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set inserted 0
+for {set round 1} {$round <= 10} {incr round} {
+  estimate_parasitics -placement
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max [expr {$hold_margin * 1e-12}]] {
+    lappend endpoints [list [get_property $path endpoint] [sta::time_sta_ui [get_property $path slack]]]
+  }
+  set round_count 0
+  foreach endpoint $endpoints {
+    lassign $endpoint pin slack
+    if {[get_property $pin direction] ne "input"} continue
+    set count [expr {min(4, int(ceil(($hold_margin - $slack) / $buffer_delay)))}]
+    if {[get_property $pin lib_pin_name] ne "SI"} {
+      set setup_slack [sta::time_sta_ui [get_property $pin slack_max]]
+      set count [expr {min($count, int(($setup_slack - 20.0) / (2 * $buffer_delay)))}]
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      incr inserted
+      insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+        -buffer_name hold_$inserted -net_name hold_net_$inserted
+      incr round_count
+    }
+  }
+  puts "hold round $round: [llength $endpoints] endpoints under $hold_margin ps, $round_count buffers"
+  if {$round_count == 0} break
+}
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
