@@ -7,15 +7,20 @@ set_thread_count 8
 read_db $build_dir/5_1_grt.odb
 
 # Fill every row ahead of the router, because decap added after routing can
-# break spacing to its wires. Decap goes first, so the rails get what room
-# is left.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# break spacing to its wires. Each threshold flavour has an implant of its
+# own, so every flavour's fill is offered, decap first.
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
 global_connect
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement: $message"
 }
 
-detailed_route -bottom_routing_layer M1 -top_routing_layer $signal_layer_max \
-  -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $build_dir/5_2_route.odb

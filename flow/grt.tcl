@@ -33,16 +33,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
 
-# Hold only. Setup repair on global-route parasitics with both corners
-# loaded is too slow at this size, so setup is left to the tree stage and
-# to an ECO on the routed database.
-estimate_parasitics -global_routing
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -allow_setup_violations
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+# No timing repair here. Hold was repaired on the tree with a 15 ps
+# margin, and repair_timing on global-route parasitics reroutes the dirty
+# nets after every buffer, which took minutes an endpoint at this size.
 
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement: $message"
