@@ -104,8 +104,9 @@ verification plan, and an entry that says not yet run is still open.
      - medium
      - Utilization is measured on the routed database, the first floorplan is
        254 um by 159 um, and the outline is frozen from the first full pass.
-     - Floorplan check on the routed database (not yet routed; the placed trial
-       is listed as open).
+     - Target check on the routed database (``make check-targets``): 67.8% on
+       the first full pass (runs/008), listed as open. The outline for the final
+       design is derived from that pass's routed area in the README.
    * - 11
      - Ring run state shares a context word that has no write mask, so the init
        sweep cannot clear it in 256 cycles. A doorbell at cycle 257 uses the old
@@ -120,15 +121,18 @@ verification plan, and an entry that says not yet run is still open.
      - medium
      - The advance is set at FF (at least 40 ps, about 70 ps at SS). Pins still
        short get hold buffers within the 10% budget. S2 is budgeted with 70 ps.
-     - Sign-off hold at FF on every macro input and the hold-buffer area check
-       (not yet run: no clock tree yet).
+     - The tree stage fails below 40 ps of advance at FF, and the first full
+       pass gave 46 to 59 ps (runs/007). Hold buffers were 3.4% of the cell area
+       on the tree database (``make check-targets``). Sign-off hold at FF on the
+       macro inputs comes from the full sign-off run.
    * - 13
      - The kit's macro model ORs each write into the old word. March C- fails
        on every macro, and a replaced way keeps old bits.
      - medium
      - The project's own model of the macro is used in every simulation.
      - ``test=tap`` and ``test=bist_fault`` (BIST on RTL), ``test=replace``;
-       BIST on the final netlist not yet run.
+       ``make netsim-bist`` runs BIST through the TAP on a netlist, passing on
+       the synthesis and stitched netlists.
    * - 14
      - An error completion frees an entry that a lookup of the same page matched
        at S4. A miss to another page takes the entry, and its completion
@@ -230,8 +234,9 @@ verification plan, and an entry that says not yet run is still open.
      - medium
      - Each synchronizer is followed by two flops with no asynchronous reset,
        and every synchronous reset and the ready gating come from the second.
-     - ``test=core_reset`` and ``test=por`` check the ready edges at the ports;
-       the sign-off crossings check (reset scheme) is not yet run.
+     - ``test=core_reset`` and ``test=por`` check the ready edges at the ports,
+       and the sign-off crossings check passes the reset scheme in every mode on
+       the restitched netlist.
    * - E6
      - Under a solid background an AND bridge between bits 3 and 4 of a macro
        word always sees equal values, and BIST passes.

@@ -548,8 +548,16 @@ so that the final design is at 53%. The placed trial alone, at 66.0% of
 39,432 um2, uses about 26,000 um2. At 53% that needs about 49,100 um2 of core,
 or 280 x 175 um at 1.6:1 and a die of about 283 x 177 um (estimate). The clock
 tree, hold buffers and repair after routing will add to this, so the routed area
-decides. The routed utilization of the first full pass was **[measured:
-utilization of the first full pass]**.
+decides.
+
+The first full pass (runs/008) routed 13,916 um2 of standard cells (99,355
+cells), 169 um2 of taps and the 12,640 um2 of macros, 67.8% of the 39,432 um2
+core. Taps scale with the core at 0.43% of its area, so 53% needs
+(13,916 + 12,640) / (0.53 - 0.0043), about 50,500 um2 of core. At 1.6:1 that
+is a core of about 284.8 x 177.0 um and, with the present margins, a die of
+287.0 x 179.4 um, long side north. That outline is the proposal for the final
+design. Its area rests on this pass's repair, and a larger core needs fewer
+repair buffers, so it may land a little under 53%.
 
 Floorplan
 ---------

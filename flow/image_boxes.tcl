@@ -17,6 +17,12 @@ foreach inst [$block getInsts] {
     put macro [$inst getBBox]
   } elseif {[string match TAPCELL* [$master getName]]} {
     put tap [$inst getBBox]
+  } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  } elseif {[string match hold_* [$inst getName]]} {
+    put hold [$inst getBBox]
+  } elseif {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
+    put clock [$inst getBBox]
   } else {
     put cell [$inst getBBox]
   }

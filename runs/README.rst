@@ -58,3 +58,39 @@ Runs
      - not routed
      - not routed
      - 65% of the core, 95,439 cells
+   * - clock tree with measured macro taps, before repair (runs/007)
+     - 7a3f167
+     - clock tree, restitched
+     - -167.1
+     - -61.6
+     - about -64 (scan enable held low)
+     - not routed
+     - not routed
+     - 68% of the core
+   * - setup repair on the tree (runs/008)
+     - 7a3f167
+     - clock tree, setup repaired at SS
+     - +11.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 68% of the core
+   * - hold repair on the tree (runs/008)
+     - bc4e5d8
+     - clock tree, hold repaired at FF
+     - -96.1
+     - -4.6
+     - -0.1
+     - not routed
+     - not routed
+     - 67.8% of the core, 99,349 cells, hold buffers 3.4% of cell area
+   * - global route (runs/008)
+     - d4d52c2
+     - global route, slew and capacitance repaired
+     - -104.8
+     - -12.9
+     - -10.3
+     - none
+     - not routed
+     - 67.8% of the core, 99,355 cells, 13,916 um2 of standard cells

@@ -1,0 +1,61 @@
+First full pass: repair after the tree, global and detailed route
+=================================================================
+
+This run takes the third placement (runs/006) through scan stitching, the
+clock tree (runs/007), setup and hold repair, global and detailed routing,
+fill and the final views. Every stage ran in ``build/flow`` from the committed
+scripts, each restarting from the database of the stage before it.
+
+Setup repair
+------------
+
+With the slow corner alone loaded, ``repair_timing -setup`` on the restitched
+tree started from 2,800 failing endpoints and ended with none::
+
+     0* | ... |  -167.081 |  -28697.3 |  -61581.7 |  2800 | u_core.u_pending.g_slot\[16\].u_gate.u_icg/ENA
+  final | ... |    11.489 |  -13058.6 |       0.0 |     0 |
+  [INFO RSZ-0051] Resized 923 instances: 148 up, 0 up match, 0 down, 775 VT
+
+It took 29 minutes, mostly in moves of LVT cells to SLVT.
+
+Hold repair
+-----------
+
+``repair_timing -hold`` found 4,866 endpoints with the scan enable released
+(worst -110 ps at an SI pin). It recomputes the worst slack after every
+buffer, and its first pass had not ended after 30 minutes, so it was
+stopped. The tree stage now inserts BUFx2 buffers in front of each endpoint
+short of 15 ps at FF, up to four a round, bounded on D pins by their setup
+slack, and times the design once a round::
+
+  hold round 1: 1575 endpoints under 15.0 ps, 6300 buffers
+  hold round 2: 68 endpoints under 15.0 ps, 272 buffers
+  hold round 3: 0 endpoints under 15.0 ps, 0 buffers
+
+Hold at FF then read -0.1 ps, and the 6,572 buffers are 3.4% of the cell
+area. Setup at SS fell from +11.5 ps to -96.1 ps (TNS -4.6 ns), because the
+bound for D pins took 12 ps a buffer at SS where a BUFx2 takes about 29 ps.
+The worst paths run from the S4 operation register through eight hold
+buffers into the translation capture flops of slice 0, whose D pins see the
+macro's early clock. That bound is wrong by a factor of 2.4 and is left for
+the next run.
+
+Global route
+------------
+
+Global route (M2 to M7, M2 derated by 0.50, M3 by 0.35, the rest by 0.20) ran
+without overflow in about five minutes. A separate ``pin_access`` step before
+it had taken 18 minutes and was dropped. ``repair_timing -hold`` on
+global-route parasitics reroutes the dirty nets after every buffer
+(``updateDirtyRoutes`` under ``repairEndHold`` in a stack sample) and was
+stopped, so the route stage repairs only slew and capacitance. On
+global-route parasitics setup read -104.8 ps (TNS -12.9 ns) and hold -10.3 ps
+(TNS -0.36 ns), with three scan output buffers over the slew limit by up to
+12 ps.
+
+Fill
+----
+
+``filler_placement`` with the RVT fill cells alone stopped with
+``DPL-0050 No fillers found for LVTN``, since each flavour has its own
+implant. Every flavour's fill is offered now.

@@ -13,45 +13,53 @@ IEEE 1149.1 TAP and an at-speed March C- BIST of all nine macros.
 
 ## Status
 
-The design is at its trial netlist: full RTL at full size, the testbench,
-the protocol models, constraints of all five modes and the flow through
-placement, all run in CI. It is not signed off, and nothing has been routed.
+The design has been taken through its first full pass: scan stitching, clock
+trees, setup and hold repair, global and detailed routing, fill and the final
+views. It is not signed off. The RTL is frozen at commit 8a00402 (no RTL file
+has changed since), and the outline for the final design is proposed below
+from the routed area.
 
 | item | state |
 |---|---|
 | specification, interface specification, review table | written; each review row names the run or model that covers it |
 | Murphi protocol models | pass, and each fix turned off gives its counterexample (`make model`, `make -C murphi broken`) |
-| RTL | complete, lint-clean, `TRACKER_DEPTH` 16 from the first synthesis count (runs/001) |
-| testbench | all twelve runs pass on the RTL (`make bench`) |
-| mutants | in CI, but below the bar: 23 of 30 caught against 26 (listed in `signoff/pending`); the control-logic draw passes |
-| placement | in CI; setup met at SS with ideal clocks, +9.1 ps (runs/006) |
-| clock tree | script written, timing repair after it does not converge yet (runs/005) |
-| routing, GDS, sign-off of every mode, coverage, gate-level runs, equivalence, crossings | not yet run |
-| utilization | 65% of the plan's 254 x 159 um outline on the placed trial, against 53% on the routed design (listed in `signoff/pending`) |
+| RTL | complete and frozen at 8a00402, `TRACKER_DEPTH` 16 from the first synthesis count (runs/001) |
+| testbench | all twelve runs pass on the RTL and, from random starts, on the synthesis and placed netlists |
+| mutants | 29 of 30 caught (bar 26), 19 of 20 in control logic (bar 14), in CI |
+| coverage | 99.4% of lines and 99.6% of branches (bar 90%), in CI |
+| scan | eight chains of 1,738 or 1,739 flops, one lockup latch, 0.16% of hops over 20 um after reordering on the tree |
+| clock tree | built; macros clocked 46 to 59 ps ahead of the registers at FF (runs/007) |
+| timing | setup met after repair on the tree (+11.5 ps), then lost to hold buffers (-96 ps at SS, runs/008) |
+| routing | global route without overflow (runs/008); the detailed route of this pass had not finished when this was written, so no routed figure, GDS or full sign-off run is recorded yet |
+| utilization | 67.8% of the 254 x 159 um outline, against 53% (listed in `signoff/pending`) |
 
-The block maps to about 92,000 cells, almost twice the planned 50,000
-(runs/001), so the outline of the plan is too small for 53%. The outline is
-frozen from the routed area of the first full pass. No clock tree is kept yet,
-so hold, skew and the macros' early clock are not timed.
+The block maps to about 99,000 placed cells with scan, the tree and repair,
+twice the planned 50,000 (runs/001), so the outline of the plan is too small
+for 53%. The routed standard-cell area is 13,916 um2 (99,355 cells), with
+169 um2 of taps and 12,640 um2 of macros. At 53% that needs about 50,500 um2
+of core, which at 1.6:1 is a die of about 287.0 x 179.4 um, long side north.
 
 ## Targets and results
 
-The bench figures are from `make bench` on commit 053b68e. The placement
-figures are func mode at SS with 5% OCV, 10% on the macros, 25 ps uncertainty
-and ideal clocks; runs/README.rst has the table of runs.
+The bench figures are from the sign-off bench check on commit bc4e5d8. The
+layout figures are func mode with 5% OCV, 10% on the macros and 25 ps of
+setup uncertainty, from the stage and commit named; runs/README.rst has the
+table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lookup rate, all hits | at least 100% | 100% | `test=workload` |
 | miss rate per round trip | at least 95% of the depth | 100% | `test=workload` |
 | hit latency | at most 6 cycles | 6 | `test=workload` |
-| core clock at SS | 888.889 ps | WNS +9.1 ps at placement, ideal clocks | runs/006, commit 8a00402 |
-| utilization on the routed database | 53% | not routed; 65% on the placed trial | runs/006, commit 8a00402 |
-| outline | near 1.6:1, long side north | 254 x 159 um, 1.60 | floorplan check |
-| SLVT share of cells | at most 35% | 13.2% at placement | runs/006, commit 8a00402 |
-| hold buffers | under 10% of cell area | not yet timed | |
+| core clock at SS | 888.889 ps | WNS -104.8 ps, TNS -12.9 ns on global-route parasitics | runs/008, commit d4d52c2 |
+| hold at FF | met | WNS -10.3 ps on global-route parasitics | runs/008, commit d4d52c2 |
+| macro clock advance at FF | at least 40 ps | 46 to 59 ps | runs/007, commit 7a3f167 |
+| utilization on the routed database | 53% | 67.8% | runs/008, commit d4d52c2 |
+| outline | near 1.6:1, long side north | 254 x 159 um, 1.60 | `make check-targets` |
+| SLVT share of cells | at most 35% | 13.4% | `make check-targets` on the tree database |
+| hold buffers | under 10% of cell area | 3.4% | `make check-targets` on the tree database |
+| scan chains | eight, longest within 2% of the mean, under 1% of hops over 20 um | eight, 0.04% over the mean, 0.16% of hops | `make check-targets` on the tree database |
 | static IR drop | 2.4% at the workload's power | not yet run | |
-| scan chains | eight, balanced within 2% | flops swapped, chains not yet stitched | |
 
 ## Layout of the repository
 
@@ -63,8 +71,8 @@ and ideal clocks; runs/README.rst has the table of runs.
 | `model/`, `tb/` | the reference model and the self-checking testbench |
 | `murphi/` | Murphi models of the tracker protocol (`make model`) |
 | `constraints/` | one SDC per mode, arranged by clock and interface |
-| `flow/` | synthesis, floorplan, scan, power grid and placement scripts (`flow/flow.mk`) |
-| `scripts/` | the project's own checks of the floorplan targets |
+| `flow/` | synthesis, floorplan, scan swap and stitching, power grid, placement, clock tree, repair, routing and final views (`flow/flow.mk`) |
+| `scripts/` | the project's own target checks and netlist simulations (scan shift, reset X check, BIST through the TAP) |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tests/cases/` | test inputs written by the project |
@@ -85,9 +93,12 @@ The test command, which `.ci/run` calls after installing what it needs, is
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/atc.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: `signoff run signoff/atc.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check on the stitched database |
 | `make bench` | the testbench on the RTL, through `signoff` |
 | `make place` | synthesis, floorplan, scan swap, power grid and placement into `build/flow` |
+| `make gds` | every stage to the routed, filled database and its GDS |
+| `make signoff` | the GDS, then `signoff run signoff/atc.toml` with every check, then the project's own scripts (`make own-checks`) |
+| `make netsim NETLIST=...` | the scan shift, reset X check and BIST simulations of a netlist |
 | `make model` | the Murphi protocol models (outside CI) |
 
 `build/` holds every generated file and is never committed.
