@@ -24,10 +24,11 @@ unset_case_analysis [get_ports scan_en]
 # 4,900 endpoints' pass after 30 minutes. Instead each round inserts
 # buffers right in front of every endpoint short of the margin at the fast
 # corner, one for each 12 ps missing and at most four, and then times the
-# whole design once. A D pin takes buffers only where its setup slack at the
-# slow corner pays for them.
+# whole design once. A D pin takes buffers only where its setup slack pays
+# for them at the slow corner, where a BUFx2 takes about 30 ps.
 set hold_margin 15.0
 set buffer_delay 12.0
+set slow_buffer_delay 30.0
 set buffer_cell BUFx2_ASAP7_75t_R
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -36,8 +37,8 @@ for {set round 1} {$round <= 10} {incr round} {
   estimate_parasitics -placement
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max [expr {$hold_margin * 1e-12}]] {
-    lappend endpoints [list [get_property $path endpoint] [sta::time_sta_ui [get_property $path slack]]]
+                  -slack_max $hold_margin] {
+    lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
   }
   set round_count 0
   foreach endpoint $endpoints {
@@ -45,8 +46,8 @@ for {set round 1} {$round <= 10} {incr round} {
     if {[get_property $pin direction] ne "input"} continue
     set count [expr {min(4, int(ceil(($hold_margin - $slack) / $buffer_delay)))}]
     if {[get_property $pin lib_pin_name] ne "SI"} {
-      set setup_slack [sta::time_sta_ui [get_property $pin slack_max]]
-      set count [expr {min($count, int(($setup_slack - 20.0) / (2 * $buffer_delay)))}]
+      set setup_slack [get_property $pin slack_max]
+      set count [expr {min($count, int(($setup_slack - 20.0) / $slow_buffer_delay))}]
     }
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found x y

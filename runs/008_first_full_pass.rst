@@ -33,12 +33,44 @@ slack, and times the design once a round::
   hold round 3: 0 endpoints under 15.0 ps, 0 buffers
 
 Hold at FF then read -0.1 ps, and the 6,572 buffers are 3.4% of the cell
-area. Setup at SS fell from +11.5 ps to -96.1 ps (TNS -4.6 ns), because the
-bound for D pins took 12 ps a buffer at SS where a BUFx2 takes about 29 ps.
-The worst paths run from the S4 operation register through eight hold
-buffers into the translation capture flops of slice 0, whose D pins see the
-macro's early clock. That bound is wrong by a factor of 2.4 and is left for
-the next run.
+area. Setup at SS fell from +11.5 ps to -96.1 ps (TNS -4.6 ns). The worst
+paths run from the S4 operation register through eight hold buffers into the
+translation capture flops of slice 0, whose D pins also take the macro's read
+data.
+
+The cause was in the script. OpenSTA's ``get_property`` gives slacks in the
+session's units (ps), and ``find_timing_paths -slack_max`` takes them so, but
+the stage converted both as if they were seconds. The margin was therefore
+0 ps instead of 15, every failing endpoint got the full four buffers, and the
+bound by setup slack never acted. With the units mended (commit after
+d4d52c2), the same stage on the same setup-repaired database gave::
+
+  hold round 1: 4872 endpoints under 15.0 ps, 8308 buffers
+  hold round 2: 395 endpoints under 15.0 ps, 243 buffers
+  hold round 3: 264 endpoints under 15.0 ps, 1 buffers
+  hold round 4: 263 endpoints under 15.0 ps, 0 buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold stage
+     - setup at SS
+     - hold at FF
+     - hold buffers
+   * - as first run (bc4e5d8)
+     - -96.1 ps, TNS -4.6 ns
+     - -0.1 ps
+     - 6,572, 3.4% of cell area
+   * - units mended
+     - -6.6 ps, TNS -8.5 ps
+     - -19.8 ps, TNS -0.37 ns
+     - 8,552, 4.4% of cell area
+
+The 263 endpoints left are D pins whose setup slack does not pay for another
+buffer. Their short path comes in through a select or enable while the long
+one comes from a macro, so a buffer belongs on the short branch and not at
+the pin. That is left for the next run. The route below still comes from the
+first hold stage.
 
 Global route
 ------------
