@@ -91,3 +91,26 @@ Fill
 ``filler_placement`` with the RVT fill cells alone stopped with
 ``DPL-0050 No fillers found for LVTN``, since each flavour has its own
 implant. Every flavour's fill is offered now.
+
+Own scripts on the tree netlist
+-------------------------------
+
+``make netsim`` on the netlist written from the tree database (first hold
+stage, with its 6,572 hold buffers) passed all three simulations in 4.5
+minutes: the chain trace found eight chains of 1,739, 1,739 and six of 1,738
+flops with one lockup latch, each shifted 1,755 or 1,756 cycles without a
+mismatch; no control output was unknown after reset; BIST through the TAP
+passed, and the bridge in the slice 2 tag macro read back
+``BIST_STATUS 0x011 ... fail flags 000000100``. ``make check-targets`` on the
+same database passed every target but utilization (67.8%) and the routing
+precondition, since it holds no routed net.
+
+Not run in this pass
+--------------------
+
+The detailed route had not finished when this record was written, so there
+is no routed or filled database, no GDS, no run of ``make signoff`` and no
+extracted timing. The final netlist checks of the sign-off command (gatesim,
+equivalence, structure, crossings) were run against the placed and restitched
+netlists only: gatesim passed 24 of 24 items, equivalence 6 of 6, structure 7
+of 7 with the listed unused ports, and crossings in every mode.
