@@ -111,6 +111,8 @@ Not run in this pass
 The detailed route had not finished when this record was written, so there
 is no routed or filled database, no GDS, no run of ``make signoff`` and no
 extracted timing. The final netlist checks of the sign-off command (gatesim,
-equivalence, structure, crossings) were run against the placed and restitched
-netlists only: gatesim passed 24 of 24 items, equivalence 6 of 6, structure 7
-of 7 with the listed unused ports, and crossings in every mode.
+equivalence, structure, crossings) were run with the database of an earlier
+stage in place of the final one: gatesim (24 of 24 items, on the synthesis
+netlist and that of the setup-repaired tree), equivalence (6 of 6) and
+structure (7 of 7, with the listed unused ports) on the setup-repaired tree,
+and crossings (every mode) on the restitched tree.
