@@ -69,8 +69,10 @@ d4d52c2), the same stage on the same setup-repaired database gave::
 The 263 endpoints left are D pins whose setup slack does not pay for another
 buffer. Their short path comes in through a select or enable while the long
 one comes from a macro, so a buffer belongs on the short branch and not at
-the pin. That is left for the next run. The route below still comes from the
-first hold stage.
+the pin. That is left for the next run. Global route of that database gave
+setup -54.2 ps (TNS -8.3 ns) and hold -17.7 ps (TNS -0.41 ns) on global-route
+parasitics, against -104.8 ps and -10.3 ps from the first hold stage. The
+detailed route below still comes from the first hold stage.
 
 Global route
 ------------

@@ -94,3 +94,12 @@ Runs
      - none
      - not routed
      - 67.8% of the core, 99,355 cells, 13,916 um2 of standard cells
+   * - hold stage with its units mended, then global route (runs/008)
+     - d77b1b3
+     - global route, slew and capacitance repaired
+     - -54.2
+     - -8.3
+     - -17.7
+     - none
+     - not routed
+     - 8,552 hold buffers, 4.4% of cell area
