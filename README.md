@@ -9,7 +9,11 @@ and descriptor rings over AHB-Lite. The block is one flat design on ASAP7 at
 1.125 GHz with nine `fakeram_256x128` macros, full scan, clock gating, an
 IEEE 1149.1 TAP and an at-speed March C- BIST of all nine macros.
 
-![placed layout](runs/layout_placed.png)
+![layout after the clock tree and hold repair](runs/layout_tree.png)
+
+The picture shows the database after the clock tree and the mended hold stage
+(runs/008): macros in blue at the south, clock buffers in magenta, hold
+buffers in cyan, other cells in green and the M8 and M9 straps across.
 
 ## Status
 
