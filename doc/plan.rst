@@ -791,6 +791,15 @@ get hold buffers, counted in the hold-buffer budget. The advance costs the
 address path (S2) 70 ps at SS and gives the read path (S3) the same, and both
 keep the most slack of any stage.
 
+In the flow each macro's clock pin is taken off the tree before it is built
+and driven by a BUFx12 of its own beside the pin. That buffer's input taps
+the register tree at the net whose measured arrival puts the macro about
+57 ps ahead of the registers' mean at FF. A branch hung on the root instead
+was 140 to 180 ps early at SS and failed the write paths (runs/007). The
+first full pass gave 46 to 59 ps at FF, about 80 to 100 ps at SS, which is
+more than the 70 ps estimated above because the register tree's levels
+scale more from FF to SS than one buffer does.
+
 Crossings
 ~~~~~~~~~
 
