@@ -596,10 +596,10 @@ about 18.7 us of simulated time from the start to done.
 Results
 ~~~~~~~
 
-The final netlist has not been written yet, so these runs are on the
-synthesis netlist and on two netlists of the scan stage: the chains as first
-stitched (``build/stitch/3_stitch.v``) and as stitched again after the clock
-tree (``build/stitch/4_2_restitch.v``). Wall times are on the shared machine
+No final netlist has been written yet, so these runs are on the synthesis
+netlist, on two netlists of the scan stage (the chains as first stitched and
+as stitched again after the clock tree), and on the netlist of the tree
+database after hold repair. The last took 4.5 minutes for all three targets. Wall times are on the shared machine
 with four threads for the Verilator build. The Verilator build serves both
 ``netsim-shift`` and ``netsim-bist`` and took 2.5 to 3.5 minutes. ``make netsim``
 took 4.5 to 5 minutes for one netlist.
@@ -625,6 +625,10 @@ took 4.5 to 5 minutes for one netlist.
      - pass, same lengths (2.7 s)
      - pass (63 s)
      - pass, and flag 2 alone with the bridge (4.6 s and 4.4 s)
+   * - clock tree with hold buffers (first full pass, runs/008)
+     - pass, same lengths, 1,755 or 1,756 cycles a chain without a mismatch
+     - pass
+     - pass, and flag 2 alone with the bridge
 
 Every BIST run read done 18.7 us after its start. The X check left 168
 (synthesis) and 176 (stitched) payload and ``scan_out`` bits unknown at the
