@@ -17,9 +17,10 @@ buffers in cyan, other cells in green and the M8 and M9 straps across.
 
 ## Status
 
-The design has been taken through its first full pass: scan stitching, clock
-trees, setup and hold repair, global and detailed routing, fill and the final
-views. It is not signed off. The RTL is frozen at commit 8a00402 (no RTL file
+The design has been taken through scan stitching, clock trees, setup and hold
+repair and global route. Detailed routing, fill, the final views, the GDS and
+the full sign-off run are scripted (`make signoff`) but have not yet run to the
+end, so it is not signed off. The RTL is frozen at commit 8a00402 (no RTL file
 has changed since), and the outline for the final design is proposed below
 from the routed area.
 
@@ -28,7 +29,7 @@ from the routed area.
 | specification, interface specification, review table | written; each review row names the run or model that covers it |
 | Murphi protocol models | pass, and each fix turned off gives its counterexample (`make model`, `make -C murphi broken`) |
 | RTL | complete and frozen at 8a00402, `TRACKER_DEPTH` 16 from the first synthesis count (runs/001) |
-| testbench | all twelve runs pass on the RTL and, from random starts, on the synthesis and placed netlists |
+| testbench | all twelve runs pass on the RTL and, from random starts, on the synthesis netlist and that of the setup-repaired tree |
 | mutants | 29 of 30 caught (bar 26), 19 of 20 in control logic (bar 14), in CI |
 | coverage | 99.4% of lines and 99.6% of branches (bar 90%), in CI |
 | scan | eight chains of 1,738 or 1,739 flops, one lockup latch, 0.16% of hops over 20 um after reordering on the tree |
@@ -39,7 +40,8 @@ from the routed area.
 
 The block maps to about 99,000 placed cells with scan, the tree and repair,
 twice the planned 50,000 (runs/001), so the outline of the plan is too small
-for 53%. The routed standard-cell area is 13,916 um2 (99,355 cells), with
+for 53%. The standard-cell area after global route, which detailed routing
+does not change, is 13,916 um2 (99,355 cells), with
 169 um2 of taps and 12,640 um2 of macros. At 53% that needs about 50,500 um2
 of core, which at 1.6:1 is a die of about 287.0 x 179.4 um, long side north.
 
@@ -55,13 +57,13 @@ table of runs.
 | lookup rate, all hits | at least 100% | 100% | `test=workload` |
 | miss rate per round trip | at least 95% of the depth | 100% | `test=workload` |
 | hit latency | at most 6 cycles | 6 | `test=workload` |
-| core clock at SS | 888.889 ps | WNS -104.8 ps, TNS -12.9 ns on global-route parasitics | runs/008, commit d4d52c2 |
-| hold at FF | met | WNS -10.3 ps on global-route parasitics | runs/008, commit d4d52c2 |
+| core clock at SS | 888.889 ps | WNS -54.2 ps, TNS -8.3 ns on global-route parasitics | runs/008, commit d77b1b3 |
+| hold at FF | met | WNS -17.7 ps, TNS -0.41 ns on global-route parasitics | runs/008, commit d77b1b3 |
 | macro clock advance at FF | at least 40 ps | 46 to 59 ps | runs/007, commit 7a3f167 |
-| utilization on the routed database | 53% | 67.8% | runs/008, commit d4d52c2 |
+| utilization on the routed database | 53% | 67.8% after global route (not yet detail-routed) | runs/008, commit d4d52c2 |
 | outline | near 1.6:1, long side north | 254 x 159 um, 1.60 | `make check-targets` |
-| SLVT share of cells | at most 35% | 13.4% | `make check-targets` on the tree database |
-| hold buffers | under 10% of cell area | 3.4% | `make check-targets` on the tree database |
+| SLVT share of cells | at most 35% | 13.1% | `make check-targets` on the tree database, commit d77b1b3 |
+| hold buffers | under 10% of cell area | 4.4% | `make check-targets` on the tree database, commit d77b1b3 |
 | scan chains | eight, longest within 2% of the mean, under 1% of hops over 20 um | eight, 0.04% over the mean, 0.16% of hops | `make check-targets` on the tree database |
 | static IR drop | 2.4% at the workload's power | not yet run | |
 
