@@ -796,9 +796,9 @@ and driven by a BUFx12 of its own beside the pin. That buffer's input taps
 the register tree at the net whose measured arrival puts the macro about
 57 ps ahead of the registers' mean at FF. A branch hung on the root instead
 was 140 to 180 ps early at SS and failed the write paths (runs/007). The
-first full pass gave 46 to 59 ps at FF. Its advance at SS was not measured
-separately, but the register tree's levels scale more from FF to SS than one
-buffer does, so it is likely above the 70 ps estimated here.
+first full pass gave 46 to 59 ps at FF and 85 to 105 ps at SS (runs/007),
+more than the 70 ps estimated here, because the register tree's levels scale
+more from FF to SS than the one buffer of the branch does.
 
 Crossings
 ~~~~~~~~~

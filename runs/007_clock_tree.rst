@@ -64,7 +64,8 @@ fails if a macro is less than 40 ps ahead.
    * - any tap, distance weighted, one correction
      - 30 to 67
    * - as committed, up to four corrections
-     - 46 to 59 (commit 7a3f167, ``build/flow/4_cts_clock.rpt``)
+     - 46 to 59 (commit 7a3f167, ``build/flow/4_cts_clock.rpt``); 85 to 105 at
+       SS, against a register mean of 507.9 ps there
 
 With the taps in place the setup repair started from WNS -152 ps and TNS
 -58 ns over 1,988 endpoints, the worst at clock-gate enables in the pending
