@@ -94,6 +94,26 @@ Fill
 ``DPL-0050 No fillers found for LVTN``, since each flavour has its own
 implant. Every flavour's fill is offered now.
 
+Detailed route
+--------------
+
+The router (8 threads, M2 to M7, on the database of the first hold stage)
+took 1 h 48 min and 31 GB for its first iteration, and ended it with 33,572
+markers, two thirds of them on M2::
+
+  [INFO DRT-0199]   Number of violations = 33572.
+  Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5 ...
+  EOL                  0      0   1851      0    244      0    198      0     15
+  Metal Spacing      116      0    706      0   1762      0    933      0    185
+  Short                0      1   1895     58    549     23    708     58    253
+  eolKeepOut           0      0  11502      0    845      0    913      0    102
+  Total wire length = 829183 um.
+
+The later iterations did not finish before the session ended, so their result
+is not known. At 67.8% utilization with about 100,000 cells the M2 pin access
+is crowded. The outline proposed for 53% gives about 28% more area, which is
+the main remedy, and M2 can be derated further in global route.
+
 Own scripts on the tree netlist
 -------------------------------
 

@@ -103,3 +103,12 @@ Runs
      - none
      - not routed
      - 8,552 hold buffers, 4.4% of cell area
+   * - detailed route, first iteration (runs/008)
+     - d4d52c2
+     - detailed route, stopped after its first iteration
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 33,572 markers after the first iteration
+     - 829 mm of wire
