@@ -35,7 +35,7 @@ from the routed area.
 | scan | eight chains of 1,738 or 1,739 flops, one lockup latch, 0.16% of hops over 20 um after reordering on the tree |
 | clock tree | built; macros clocked 46 to 59 ps ahead of the registers at FF (runs/007) |
 | timing | setup met after repair on the tree (+11.5 ps), then lost to hold buffers (-96 ps at SS) through a units fault in the hold stage; with it mended the hold stage leaves -6.6 ps of setup and -19.8 ps of hold, and -54.2 ps and -17.7 ps after global route (runs/008) |
-| routing | global route without overflow (runs/008); the detailed route of this pass had not finished when this was written, so no routed figure, GDS or full sign-off run is recorded yet |
+| routing | global route without overflow; the detailed route's first iteration took 1 h 48 min and left 33,572 markers, mostly on M2, and its later iterations did not finish, so no routed figure, GDS or full sign-off run is recorded yet (runs/008) |
 | utilization | 67.8% of the 254 x 159 um outline, against 53% (listed in `signoff/pending`) |
 
 The block maps to about 99,000 placed cells with scan, the tree and repair,
