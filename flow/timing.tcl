@@ -1,4 +1,4 @@
-# Timing helpers of the stages after placement
+# Timing procedures of the stages after placement
 
 # Timing views of both corners
 # Setup is judged at the slow corner and hold at the fast one. The macro
