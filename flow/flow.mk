@@ -122,6 +122,10 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/final.sha
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
 	$(call flow_log_clean,$(FLOW_BUILD)/6_final.log) || { rm -f $@; false; }
 
+# The final stage writes its netlist beside the database.
+$(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
+	test -f $@
+
 # GDS
 # KLayout reads the cells' LEFs through a technology file made for this
 # build, whose paths count from the DEF's folder.
