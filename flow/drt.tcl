@@ -2,7 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 
 # The router's result depends on its thread count, so it is pinned.
-set_thread_count 8
+set_thread_count 12
 
 read_db $build_dir/5_1_grt.odb
 

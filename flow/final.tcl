@@ -20,4 +20,10 @@ set_wire_parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+
+# The extracted values reach only one corner's timing, so the SPEF is read
+# back for each corner, as sign-off reads it.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
 report_stage $build_dir/6_final_timing.rpt

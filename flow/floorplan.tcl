@@ -13,8 +13,8 @@ read_verilog $build_dir/synth.v
 link_design $design_top
 
 # Outline
-set die_width 254.0
-set die_height 159.0
+set die_width 287.0
+set die_height 179.4
 set core_margin 1.08
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
