@@ -570,8 +570,9 @@ derived from the plan's estimate. We added 20% to the synthesized cells for scan
 flops, taps, the clock tree, repair and hold buffers, which gave (7,300 x 1.2 +
 12,640) / 0.53 = 40,380 um2. At 1.6:1 with the long side north that is 254 um by
 159 um. The core sits four rows (1.08 um) inside the die on every side, 251.8 um
-by 156.8 um. This outline serves the placement trials until the first full pass
-gives the routed area.
+by 156.8 um. It served the placement trials and the first full pass. From the
+second full pass the die is 287.0 x 179.4 um (core 284.84 x 177.24 um), the
+outline derived under `Utilization`_ from the routed area of the first.
 
 Scan flops alone add 0.073 um2 per flop, about 1,000 um2 at the synthesized
 flop count.
@@ -638,7 +639,8 @@ Logic band
 ~~~~~~~~~~
 
 The band above the macro row is 156.8 - 84 - 1 = 71.8 um high after the 1 um
-macro halo, and holds the pipeline. The prefetch engine sits above the context
+macro halo in the first outline, and 177.24 - 84 - 1 = 92.2 um in the second.
+It holds the pipeline. The prefetch engine sits above the context
 macro, the front end and the response queue in the north-west, and the tracker,
 the install and pending buffers and the invalidation engine in the north-east,
 under the host pins. The register interface, the TAP and BIST sit beside the
@@ -673,13 +675,13 @@ band, because the macro row fills the southern 85 um of the core.
      - 404
      - M5, 0.576 um (one track in 12)
      - 246.0 um with the gaps
-     - 254.0 um
+     - 287.0 um
    * - west
      - AHB 88, TAP 5, scan 17, clocks 2, resets 3
      - 115
      - M4, 0.576 um (one track in 12)
      - 66.2 um
-     - 71.8 um of band
+     - 92.2 um of band
 
 At the minimum M5 pitch of 0.048 um the north pins would need only 19.4 um, so
 the pitch can follow the partners' pins at integration.

@@ -35,6 +35,7 @@ flow_inputs_setup = flow/cts_repair.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FL
 flow_inputs_cts = flow/cts_hold.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
 flow_inputs_grt = flow/grt.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
 flow_inputs_route = flow/drt.tcl $(FLOW_SETUP)
+flow_inputs_eco = flow/eco.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
 flow_inputs_final = flow/final.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
 flow_inputs_gds = $(FLOW_GDS_INPUTS)
 flow_inputs_image = flow/image_boxes.tcl flow/image.py
@@ -44,6 +45,7 @@ flow_settings_tree = $(FLOW_SDC)
 flow_settings_setup = $(FLOW_SDC)
 flow_settings_cts = $(FLOW_SDC)
 flow_settings_grt = $(FLOW_SDC)
+flow_settings_eco = $(FLOW_SDC)
 flow_settings_final = $(FLOW_SDC)
 
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
@@ -55,7 +57,7 @@ $(FLOW_STAMPS)/%.sha: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan place stitch cts route final gds flow-modes place-image flow-clean
+.PHONY: synth floorplan place stitch cts route eco final gds flow-modes place-image flow-clean
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -63,6 +65,7 @@ place: $(FLOW_BUILD)/3_place.odb
 stitch: $(FLOW_BUILD)/3_stitch.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_2_route.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 flow-modes: $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/modes/$(mode).ok)
@@ -118,7 +121,11 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_2_route.log flow/drt.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/final.sha
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
+	$(call flow_log_clean,$(FLOW_BUILD)/5_3_eco.log) || { rm -f $@; false; }
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_STAMPS)/final.sha
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
 	$(call flow_log_clean,$(FLOW_BUILD)/6_final.log) || { rm -f $@; false; }
 

@@ -1,0 +1,193 @@
+# atc timing ECO on the routed database
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/timing.tcl
+
+# The router's result depends on its thread count, so it is pinned.
+set_thread_count 12
+
+read_db $build_dir/5_2_route.odb
+source $platform_dir/liberty_suppressions.tcl
+read_corner_views
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_dont_use $place_dont_use
+
+# Extracted parasitics
+proc read_extracted {file} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $file
+  foreach corner {slow fast} {
+    read_spef -corner $corner $file
+  }
+}
+read_extracted $build_dir/5_3_eco_before.spef
+report_stage $build_dir/5_3_eco_before.rpt
+
+# Path data
+# A path's points must be read before any other timing query, since the
+# next query may update timing and free them.
+proc failing_paths {delay scene limit} {
+  set found {}
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $limit] {
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
+    }
+    lappend found [list [get_property $path endpoint] [get_property $path slack] $pins]
+  }
+  return $found
+}
+
+# Setup by threshold swap
+# Every LVT or RVT cell on a path short of the target goes to its SLVT twin.
+# The flavours share one layout, so no wire moves.
+set setup_target 2.0
+set swapped 0
+for {set round 1} {$round <= 8} {incr round} {
+  set round_swaps 0
+  foreach path [failing_paths max slow $setup_target] {
+    foreach pin [lindex $path 2] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]} continue
+      if {[string match ICG* $base] || [string match *DFF* $base] || [string match SDF* $base]} continue
+      set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+      if {[llength $twin] == 0} continue
+      replace_cell [$inst getName] [lindex $twin 0]
+      incr round_swaps
+    }
+  }
+  incr swapped $round_swaps
+  puts "setup round $round: $round_swaps cells swapped to SLVT"
+  if {$round_swaps == 0} break
+}
+
+# Hold by delay buffers on the short branch
+# A buffer at a D pin also slows that pin's setup paths. Each failing
+# endpoint takes its buffers at the latest pin of its hold path whose setup
+# slack at the slow corner pays for them, so a miss whose long path shares
+# only the last gate is mended ahead of that gate.
+set hold_margin 5.0
+set buffer_delay 12.0
+set slow_buffer_delay 30.0
+set setup_reserve 10.0
+set buffer_cell BUFx2_ASAP7_75t_R
+set hold_paths [failing_paths min fast $hold_margin]
+set plans {}
+foreach path $hold_paths {
+  lassign $path endpoint slack pins
+  set count [expr {int(ceil(($hold_margin - $slack) / $buffer_delay))}]
+  set best_pin ""
+  set best_afford 0
+  foreach pin [lreverse $pins] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin is_register_clock]} continue
+    if {[sta::sta_to_db_pin $pin] eq "NULL"} continue
+    set afford [expr {int(floor(([get_property $pin slack_max] - $setup_reserve) / $slow_buffer_delay))}]
+    if {$afford >= $count} {
+      set best_pin $pin
+      set best_afford $count
+      break
+    }
+    if {$afford > $best_afford} {
+      set best_pin $pin
+      set best_afford $afford
+    }
+  }
+  if {$best_pin eq ""} {
+    puts "hold: no pin of the path to [get_full_name $endpoint] can take a buffer"
+    continue
+  }
+  set name [get_full_name $best_pin]
+  if {![dict exists $plans $name] || [dict get $plans $name] < $best_afford} {
+    dict set plans $name $best_afford
+  }
+}
+
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set touched_insts {}
+set inserted 0
+if {[dict size $plans]} {
+  # The resizer keeps its own wire estimates of the nets it splits.
+  estimate_parasitics -placement
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  dict for {name count} $plans {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend touched_insts [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      incr inserted
+      insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+        -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+        -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+    }
+  }
+
+  # Only new cells and the cells that legalisation pushes aside move.
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+      lappend touched_insts $inst
+    }
+  }
+
+  # Wires of every net on a new or moved cell are rerouted.
+  set dirty_nets {}
+  foreach inst $touched_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set dirty_nets [$net getName] $net
+    }
+  }
+  dict for {name net} $dirty_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  # Fill goes back ahead of the router, as in the route stage.
+  set fill_cells {}
+  foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fill_cells
+
+  # Guides for the rerouted nets
+  # Incremental global routing stops with EST-0104 in a session that has
+  # not routed globally, so the whole design is routed globally again. The
+  # router keeps every net that still has its wires.
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-$signal_layer_max 0.20
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+  global_route -congestion_iterations 100
+  puts "hold: $inserted buffers at [dict size $plans] pins for [llength $hold_paths] endpoints, [dict size $dirty_nets] nets rerouted"
+
+  detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+  puts "hold: no endpoint under $hold_margin ps"
+}
+global_connect
+if {[catch {check_placement -verbose} message]} {
+  error "illegal placement: $message"
+}
+puts "setup: $swapped cells swapped to SLVT"
+write_db $build_dir/5_3_eco.odb
