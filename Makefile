@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG = signoff/atc.toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG)
-SIGNOFF_CORES = 8
+SIGNOFF_CORES = 10
 
 .DEFAULT_GOAL := place
 

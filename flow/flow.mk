@@ -125,7 +125,7 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
 	$(call flow_log_clean,$(FLOW_BUILD)/5_3_eco.log) || { rm -f $@; false; }
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_STAMPS)/final.sha
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/final.sha
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
 	$(call flow_log_clean,$(FLOW_BUILD)/6_final.log) || { rm -f $@; false; }
 
