@@ -32,8 +32,9 @@ ci: function place early check-floorplan
 # Sign-off from a clean checkout
 # The full run of the command, then the project's own scripts. Both run to
 # the end, and the target fails if either failed.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run's figures.
 signoff: $(FLOW_BUILD)/6_final.gds
-	$(SIGNOFF) -j $(SIGNOFF_CORES) --out build/signoff/atc; status=$$?; \
+	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/atc; status=$$?; \
 	$(MAKE) own-checks || status=1; exit $$status
 
 own-checks: netsim-shift netsim-xcheck netsim-bist check-targets
