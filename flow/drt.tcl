@@ -21,9 +21,9 @@ if {[catch {check_placement -verbose} message]} {
   error "illegal placement: $message"
 }
 
-# The first iteration takes about an hour on 12 threads and leaves some
-# 32,000 markers, and the first repair iteration runs as long. Until the
-# cause is found the route stops after the first iteration, dirty.
+# On 12 threads the initial iteration takes about an hour and leaves some
+# 32,000 markers, and the first repair iteration takes longer, so a full
+# route needs several hours here.
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
-detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 1 -verbose 1
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $build_dir/5_2_route.odb

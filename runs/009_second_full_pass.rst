@@ -80,12 +80,65 @@ its peak) and left nearly as many markers as at 67.8% utilization::
   Short                0   1896     60    476     23    739     35    151
   eolKeepOut           0  11583      0    943      0    869      0    111
 
-The first repair iteration reached 10% in 6.5 minutes, so it would have run
-about an hour, and the one after it as long. The density of the rows is
-therefore not the main cause. What the two passes share, and the stock flow
-of the kit does not, is the fill placed before routing: 163,864 cells, whose
-decap cells carry M1 obstructions. Whether that is the cause has not been
-tested. It is the first thing to try in the next pass, with fill after the
-route as the kit's flow does it. The run was
-stopped, and the route stage now ends after its first iteration
-(``-droute_end_iter 1``), so this pass is dirty by design.
+That run was stopped in its first repair iteration, and the route stage was
+given ``-droute_end_iter 1`` so as to end, dirty, after the first iteration.
+That setting still runs the first repair iteration (the count includes it),
+which reached half of the die after 46 minutes with 24,266 markers, at
+42 GB. It was stopped there too, because the final views, the GDS and the
+sign-off run could not have followed in the time left. The stage is back
+at 64 iterations.
+
+The markers do not come from the density of the rows, since the first pass
+at 67.8% gave nearly the same count. The fill placed ahead of the router
+(163,864 cells, whose decap cells carry M1 obstructions) makes little
+difference as far as it was measured. Without fill, on the same database,
+the initial iteration reached 30% of the die in the same time with 7,131
+markers, against 7,122 with fill, and was then stopped. A 25 s profile of that run spends 15% of
+its samples in ``frLayer::getMinSpacingValue`` and most of the rest in the
+maze search and its cost updates, so no single net or step stands out. The
+count alone is not unusual for the kit. The OpenROAD issue "asap7 cva6 runs
+slower and slower in detailed routing" shows 61,502 markers after the first
+iteration of that design, and 1,502 after the fifth. The run time is what
+has to come down, and the next pass should
+look at the M7 straps (0.544 um every 10.8 um, which the kit's own grid does
+not have) and at more threads.
+
+Timing ECO
+----------
+
+``flow/eco.tcl`` is written for the routed database. It extracts the
+parasitics, swaps every LVT or RVT cell on a setup path short of 2 ps to its
+SLVT twin (the flavours share one layout), and gives each hold miss its
+delay buffers at the latest pin of its path whose setup slack at SS pays for
+them, rather than at the D pin. It then removes the fill, legalizes, destroys
+the wires of every net on a new or moved cell, fills again, routes globally
+and runs the router. Without a routed database it was run only on the
+global-routed database of the first pass, with placement parasitics and the
+router left out: 42 cells swapped in the first round and none in the second,
+and 957 buffers at 853 pins for 853 endpoints, with every endpoint finding a
+pin that pays for its buffers, and 4,795 nets to reroute. Incremental global
+routing (``global_route -start_incremental``) stopped with ``EST-0104
+inconsistent parasitics state`` in that session, so the stage routes the
+whole design globally again. Whether the router then keeps the untouched
+nets' wires has not been seen. The stage stays outside the chain to the GDS
+until it has run on a routed database.
+
+Not run in this pass
+--------------------
+
+There is no routed database, so nothing after the route stage ran: the
+final views, extraction, the GDS, ``make signoff`` with the full sign-off
+run and the project's own checks on the final netlist, and the timing ECO on
+a routed database. ``make check-targets`` on the global-routed database
+failed as a whole because no net is routed, and met every target it
+measures::
+
+  FAIL check_targets: build/flow/5_1_grt.odb has no routed signal net
+  PASS target_utilization: 53.3% of 50443 um2 (limit: 52.5% to 53.5%)
+  PASS target_slvt: 13.73%, 13805 of 100556 cells (limit: at most 35% of cells)
+  PASS target_hold_buffers: 3.97%, 7643 buffers, 557.2 of 14031.5 um2 (limit: under 10% of cell area)
+  PASS target_scan_hops: 24 of 13899 hops over 20 um (0.17%), longest 97.1 um (limit: under 1% of hops over 20 um)
+
+The standard cells take 14,031.5 um2 (100,556 cells) with 169 um2 of taps
+and 12,640 um2 of macros, so the 287.0 x 179.4 um outline gives 53.3%, inside
+the target's band of 52.5% to 53.5%.

@@ -112,3 +112,30 @@ Runs
      - none
      - 33,572 markers after the first iteration
      - 829 mm of wire
+   * - second outline, 287.0 x 179.4 um, global route (runs/009)
+     - f3af66a
+     - global route, slew and capacitance repaired
+     - -65.7
+     - -10.1
+     - -10.7
+     - none
+     - not routed
+     - 53.3% of the core, 100,556 cells, 14,031 um2 of standard cells
+   * - second outline, detailed route (runs/009)
+     - 3602bb6
+     - detailed route, stopped in its second iteration
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 32,671 markers after the first iteration, 24,266 at half of the second
+     - 832 mm of wire
+   * - second outline, detailed route without fill (runs/009)
+     - 18d3997, fill left out by hand
+     - detailed route, stopped at 30% of its first iteration
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 7,131 markers at 30% of the first iteration, against 7,122 with fill
+     - not measured

@@ -11,18 +11,23 @@ IEEE 1149.1 TAP and an at-speed March C- BIST of all nine macros.
 
 ![layout after the clock tree and hold repair](runs/layout_tree.png)
 
-The picture shows the database after the clock tree and the mended hold stage
-(runs/008): macros in blue at the south, clock buffers in magenta, hold
-buffers in cyan, other cells in green and the M8 and M9 straps across.
+The picture shows the database of the first full pass after the clock tree
+and the mended hold stage (runs/008): macros in blue at the south, clock
+buffers in magenta, hold buffers in cyan, other cells in green and the M8 and
+M9 straps across.
 
 ## Status
 
-The design has been taken through scan stitching, clock trees, setup and hold
-repair and global route. Detailed routing, fill, the final views, the GDS and
-the full sign-off run are scripted (`make signoff`) but have not yet run to the
-end, so it is not signed off. The RTL is frozen at commit 8a00402 (no RTL file
-has changed since), and the outline for the final design is proposed below
-from the routed area.
+The block is not signed off. The second full pass (runs/009) put the design
+into the outline derived from the first pass, 287.0 x 179.4 um, and took it
+through scan stitching, the clock trees, setup and hold repair and global
+route, where every target that the project's scripts measure is met,
+utilization included (53.3%). Detailed routing has not finished. Its first
+iteration took 65 minutes on twelve threads and left 32,671 markers, two
+thirds on M2, and the first repair iteration had reached half of the die
+after 46 minutes with 24,266. So there is still no routed database, GDS,
+extracted timing or full sign-off run, and `make signoff` has not run to the
+end. The RTL is frozen at commit 8a00402 (no RTL file has changed since).
 
 | item | state |
 |---|---|
@@ -32,18 +37,13 @@ from the routed area.
 | testbench | all twelve runs pass on the RTL and, from random starts, on the synthesis netlist and that of the setup-repaired tree |
 | mutants | 29 of 30 caught (bar 26), 19 of 20 in control logic (bar 14), in CI |
 | coverage | 99.4% of lines and 99.6% of branches (bar 90%), in CI |
-| scan | eight chains of 1,738 or 1,739 flops, one lockup latch, 0.16% of hops over 20 um after reordering on the tree |
-| clock tree | built; macros clocked 46 to 59 ps ahead of the registers at FF (runs/007) |
-| timing | setup met after repair on the tree (+11.5 ps), then lost to hold buffers (-96 ps at SS) through a units fault in the hold stage; with it mended the hold stage leaves -6.6 ps of setup and -19.8 ps of hold, and -54.2 ps and -17.7 ps after global route (runs/008) |
-| routing | global route without overflow; the detailed route's first iteration took 1 h 48 min and left 33,572 markers, mostly on M2, and its later iterations did not finish, so no routed figure, GDS or full sign-off run is recorded yet (runs/008) |
-| utilization | 67.8% of the 254 x 159 um outline, against 53% (listed in `signoff/pending`) |
-
-The block maps to about 99,000 placed cells with scan, the tree and repair,
-twice the planned 50,000 (runs/001), so the outline of the plan is too small
-for 53%. The standard-cell area after global route, which detailed routing
-does not change, is 13,916 um2 (99,355 cells), with
-169 um2 of taps and 12,640 um2 of macros. At 53% that needs about 50,500 um2
-of core, which at 1.6:1 is a die of about 287.0 x 179.4 um, long side north.
+| outline | 287.0 x 179.4 um, 1.60:1, long side north, from the routed area of the first pass |
+| scan | eight chains of 1,738 or 1,739 flops, one lockup latch, 0.17% of hops over 20 um after reordering on the tree |
+| clock tree | built; macros clocked 51.0 to 60.7 ps ahead of the registers at FF (runs/009) |
+| timing | after global route -65.7 ps of setup at SS (TNS -10.1 ns) and -10.7 ps of hold at FF (runs/009); the worst paths are the register bridge's address into the function-table clock gates |
+| routing | global route without overflow; detailed route not finished (runs/009) |
+| timing ECO | `flow/eco.tcl` (`make eco`): SLVT swaps on failing setup paths and hold buffers at the latest pin of each failing path whose setup slack pays for them, then fill and the router. It is outside the chain, since it has run only on a global-routed database of the first pass, with the router left out |
+| utilization | 53.3% of the core on the global-routed database, which detailed routing does not change |
 
 ## Targets and results
 
@@ -57,14 +57,14 @@ table of runs.
 | lookup rate, all hits | at least 100% | 100% | `test=workload` |
 | miss rate per round trip | at least 95% of the depth | 100% | `test=workload` |
 | hit latency | at most 6 cycles | 6 | `test=workload` |
-| core clock at SS | 888.889 ps | WNS -54.2 ps, TNS -8.3 ns on global-route parasitics | runs/008, commit d77b1b3 |
-| hold at FF | met | WNS -17.7 ps, TNS -0.41 ns on global-route parasitics | runs/008, commit d77b1b3 |
-| macro clock advance at FF | at least 40 ps | 46 to 59 ps | runs/007, commit 7a3f167 |
-| utilization on the routed database | 53% | 67.8% after global route (not yet detail-routed) | runs/008, commit d4d52c2 |
-| outline | near 1.6:1, long side north | 254 x 159 um, 1.60 | `make check-targets` |
-| SLVT share of cells | at most 35% | 13.1% | `make check-targets` on the tree database, commit d77b1b3 |
-| hold buffers | under 10% of cell area | 4.4% | `make check-targets` on the tree database, commit d77b1b3 |
-| scan chains | eight, longest within 2% of the mean, under 1% of hops over 20 um | eight, 0.04% over the mean, 0.16% of hops | `make check-targets` on the tree database |
+| core clock at SS | 888.889 ps | WNS -65.7 ps, TNS -10.1 ns on global-route parasitics | runs/009, commit f3af66a |
+| hold at FF | met | WNS -10.7 ps, TNS -0.19 ns on global-route parasitics | runs/009, commit f3af66a |
+| macro clock advance at FF | at least 40 ps | 51.0 to 60.7 ps | runs/009, commit f3af66a |
+| utilization on the routed database | 53% | 53.3% after global route (not yet detail-routed) | `make check-targets` on the global-routed database, which fails as a whole there since no net is routed, runs/009, commit f3af66a |
+| outline | near 1.6:1, long side north | 287.0 x 179.4 um, 1.60 | `make check-targets` on the same database |
+| SLVT share of cells | at most 35% | 13.7% | `make check-targets` on the same database |
+| hold buffers | under 10% of cell area | 4.0% (7,643 buffers) | `make check-targets` on the same database |
+| scan chains | eight, longest within 2% of the mean, under 1% of hops over 20 um | eight, 0.04% over the mean, 0.17% of hops | `make check-targets` on the same database |
 | static IR drop | 2.4% at the workload's power | not yet run | |
 
 ## Layout of the repository
@@ -103,6 +103,7 @@ The test command, which `.ci/run` calls after installing what it needs, is
 | `make bench` | the testbench on the RTL, through `signoff` |
 | `make place` | synthesis, floorplan, scan swap, power grid and placement into `build/flow` |
 | `make gds` | every stage to the routed, filled database and its GDS |
+| `make eco` | the timing ECO on the routed database, outside the chain to the GDS |
 | `make signoff` | the GDS, then `signoff run signoff/atc.toml` with every check, then the project's own scripts (`make own-checks`) |
 | `make netsim NETLIST=...` | the scan shift, reset X check and BIST simulations of a netlist |
 | `make model` | the Murphi protocol models (outside CI) |
