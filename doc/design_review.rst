@@ -105,8 +105,10 @@ verification plan, and an entry that says not yet run is still open.
      - Utilization is measured on the routed database, the first floorplan is
        254 um by 159 um, and the outline is frozen from the first full pass.
      - Target check on the routed database (``make check-targets``): 67.8% on
-       the first full pass (runs/008), listed as open. The outline for the final
-       design is derived from that pass's routed area in the README.
+       the first full pass (runs/008). The outline derived from that pass's
+       area, 287.0 um by 179.4 um, gives 53.3% on the global-routed database of
+       the second pass (runs/009). The detailed route of that pass has not
+       finished, so the check has not yet run on a routed database.
    * - 11
      - Ring run state shares a context word that has no write mask, so the init
        sweep cannot clear it in 256 cycles. A doorbell at cycle 257 uses the old
