@@ -99,9 +99,12 @@ maze search and its cost updates, so no single net or step stands out. The
 count alone is not unusual for the kit. The OpenROAD issue "asap7 cva6 runs
 slower and slower in detailed routing" shows 61,502 markers after the first
 iteration of that design, and 1,502 after the fifth. The run time is what
-has to come down, and the next pass should
-look at the M7 straps (0.544 um every 10.8 um, which the kit's own grid does
-not have) and at more threads.
+has to come down. A third run, without fill and with the supply straps on
+M7 to M9 and their vias taken off (1,218 shapes), reached 30% of the die in
+8 min 50 s with 7,131 markers, against 7,131 in 7 min 46 s with the straps,
+so those straps are not the cause either. The next pass should look at the
+router's own settings and at the pin access of the smallest cells, which the
+profile cannot tell apart from the rest.
 
 Timing ECO
 ----------

@@ -139,3 +139,12 @@ Runs
      - none
      - 7,131 markers at 30% of the first iteration, against 7,122 with fill
      - not measured
+   * - second outline, detailed route without fill and without straps above M6 (runs/009)
+     - 18d3997, fill and straps left out by hand
+     - detailed route, stopped at 30% of its first iteration
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 7,131 markers at 30% of the first iteration
+     - not measured
