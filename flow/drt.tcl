@@ -25,5 +25,12 @@ if {[catch {check_placement -verbose} message]} {
 # 32,000 markers, and the first repair iteration takes longer, so a full
 # route needs several hours here.
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+
+# The router writes its database after every iteration (drt_iterN.odb), so a
+# run that has to be stopped still leaves its latest routed state.
+file delete -force $build_dir/5_2_route_iters
+file mkdir $build_dir/5_2_route_iters
+detailed_route_debug -snapshot_dir $build_dir/5_2_route_iters
+set_debug_level DRT snapshot 1
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $build_dir/5_2_route.odb

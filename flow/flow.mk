@@ -121,6 +121,14 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_2_route.log flow/drt.tcl
 
+# A route that has to be stopped: `make route-stop ROUTE_STOP_ITER=N` makes
+# the router's database of iteration N the routed database. The stop is
+# written to 5_2_route.stopped, and the run record names it.
+.PHONY: route-stop
+route-stop:
+	@if pgrep -f 'flow/drt.tcl' > /dev/null; then echo "route-stop: the router is still running"; false; fi
+	ROUTE_STOP_ITER=$(ROUTE_STOP_ITER) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_2_route_stop.log flow/route_stop.tcl
+
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
 	$(call flow_log_clean,$(FLOW_BUILD)/5_3_eco.log) || { rm -f $@; false; }
