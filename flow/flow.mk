@@ -118,16 +118,21 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log flow/grt.tcl
 	$(call flow_log_clean,$(FLOW_BUILD)/5_1_grt.log) || { rm -f $@; false; }
 
+# The router's console goes to 5_2_route.console as it runs, whereas its log
+# is written in blocks.
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_2_route.log flow/drt.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_2_route.log flow/drt.tcl > $(FLOW_BUILD)/5_2_route.console 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/5_2_route.console; false; }
 
 # A route that has to be stopped: `make route-stop ROUTE_STOP_ITER=N` makes
 # the router's database of iteration N the routed database. The stop is
-# written to 5_2_route.stopped, and the run record names it.
+# written to 5_2_route.stopped, and the run record names it. ROUTE_LOG may
+# name a copy of the router's console, which holds the counts that the
+# stopped router had not yet written to its log; by default the console.
 .PHONY: route-stop
 route-stop:
-	@if pgrep -f 'flow/drt.tcl' > /dev/null; then echo "route-stop: the router is still running"; false; fi
-	ROUTE_STOP_ITER=$(ROUTE_STOP_ITER) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_2_route_stop.log flow/route_stop.tcl
+	@if pgrep -f '[f]low/drt[.]tcl' > /dev/null; then echo "route-stop: the router is still running"; false; fi
+	ROUTE_STOP_ITER=$(ROUTE_STOP_ITER) ROUTE_LOG=$(or $(ROUTE_LOG),$(FLOW_BUILD)/5_2_route.console) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_2_route_stop.log flow/route_stop.tcl
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl

@@ -16,9 +16,15 @@ if {![file exists $snapshot]} {
   error "no database of router iteration $iter: $snapshot"
 }
 
-# The marker count of each finished iteration, from the route log
+# The marker count of each finished iteration, from the route log or, since
+# the log is written in blocks and a stopped router leaves its last block
+# unwritten, from a copy of the router's console given as ROUTE_LOG.
+set route_log $build_dir/5_2_route.log
+if {[info exists ::env(ROUTE_LOG)] && $::env(ROUTE_LOG) ne ""} {
+  set route_log $::env(ROUTE_LOG)
+}
 set counts {}
-set log [open $build_dir/5_2_route.log]
+set log [open $route_log]
 foreach line [split [read $log] "\n"] {
   if {[regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> n]} {
     lappend counts $n
@@ -26,7 +32,7 @@ foreach line [split [read $log] "\n"] {
 }
 close $log
 if {[llength $counts] <= $iter} {
-  error "the route log has [llength $counts] iteration counts, none for iteration $iter"
+  error "$route_log has [llength $counts] iteration counts, none for iteration $iter"
 }
 
 read_db $snapshot
@@ -45,7 +51,7 @@ if {$unrouted > 0} {
 write_db $build_dir/5_2_route.odb
 set out [open $build_dir/5_2_route.stopped w]
 puts $out "route stopped after router iteration $iter of the route stage"
-puts $out "markers after each iteration: [join $counts {, }]"
+puts $out "markers after each iteration, from $route_log: [join $counts {, }]"
 puts $out "markers in the kept database: [lindex $counts $iter]"
 close $out
 puts "route-stop: iteration $iter kept, [lindex $counts $iter] markers"
