@@ -148,3 +148,12 @@ Runs
      - none
      - 7,131 markers at 30% of the first iteration
      - not measured
+   * - third pass, route stopped after its first repair iteration, final views, GDS and full sign-off (runs/010)
+     - 4b33233 (route stage of 9a4552a, same content)
+     - final database and GDS; full ``make signoff``
+     - -61.9
+     - -5.9
+     - -14.1 (func, FF); -444 in shift mode
+     - none
+     - 5,238 router markers after iteration 1; 176 shorts in lvs
+     - 830 mm of wire, 1,146,207 vias
