@@ -1,5 +1,5 @@
 Third full pass: a route stopped after its first repair iteration, final views, GDS and the first full sign-off run
-=================================================================================================================
+===================================================================================================================
 
 This pass starts from the global-routed database of the second pass
 (runs/009, commit f3af66a: every stage's inputs unchanged, so ``make`` reran
@@ -63,7 +63,49 @@ setup paths are still the register bridge's ``reg_address`` (fabric clock)
 into function-table clock-gate enables under the crossing's one-period
 maximum delay (-61.9 to -52.7 ps); the next ones are core paths into the
 slices' translation registers (-42.1 ps) and the BIST background into a tag
-macro (-39.8 ps). The worst hold path is an input port
+macro (-39.8 ps).
+
+The worst setup path, from the final stage's timing report::
+
+  Startpoint: u_reg_bridge.reg_address[0]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by fab_clk)
+  Endpoint: u_core.u_func_table.g_row[42].u_gate.u_icg
+            (rising edge-triggered flip-flop clocked by core_clk)
+  Path Group: path delay
+  Path Type: max
+  Corner: slow
+  
+  Fanout    Cap   Slew  Delay   Time   Description
+  -------------------------------------------------------------------------
+                  20.9    0.0    0.0 ^ u_reg_bridge.reg_address[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+       2    5.1   74.2   90.2   90.2 ^ u_reg_bridge.reg_address[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+      17   37.2   81.1   40.1  130.2 v _157983_/Y (INVx8_ASAP7_75t_R)
+      22   22.4   27.6   85.1  215.4 v place12656/Y (BUFx24_ASAP7_75t_L)
+      85   76.9   59.1   72.0  287.3 v wire24554/Y (BUFx24_ASAP7_75t_R)
+       1    2.2   27.1  123.8  411.1 v _110148_/Y (OA211x2_ASAP7_75t_L)
+       1    0.7   19.4   40.6  451.7 v _110155_/Y (OA33x2_ASAP7_75t_SL)
+       1    1.4   19.0   21.3  473.1 v _110156_/Y (AND3x1_ASAP7_75t_SL)
+       3    3.3   42.4   23.2  496.2 ^ _110157_/Y (OAI21x1_ASAP7_75t_SL)
+       4    5.4   47.3   28.3  524.5 v _110634_/Y (NAND2x1_ASAP7_75t_SL)
+      10   12.3  106.2   95.0  619.6 v _110952_/Y (OR5x1_ASAP7_75t_SL)
+      33   32.8   56.9   44.6  664.2 v place10251/Y (BUFx6f_ASAP7_75t_SL)
+       2    1.2   47.0   60.2  724.3 ^ _115105_/Y (NAND3x2_ASAP7_75t_SL)
+      38   32.2  123.5   59.5  783.8 ^ place10203/Y (BUFx3_ASAP7_75t_SL)
+       1    6.5   77.5   86.1  869.9 ^ _115418_/Y (AO221x1_ASAP7_75t_SL)
+                  78.0    3.5  873.4 ^ u_core.u_func_table.g_row[42].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+                               873.4   data arrival time
+  
+                        888.9  888.9   max_delay
+                        -77.4  811.5   library setup time
+                               811.5   data required time
+  -------------------------------------------------------------------------
+                               811.5   data required time
+                              -873.4   data arrival time
+  -------------------------------------------------------------------------
+                               -61.9   slack (VIOLATED)
+  
+
+The worst hold path is an input port
 (``inv_req_page[35]``) into ``u_inv.inv_mask``. The stage's report also
 lists pins over the 320 ps slew limit by up to 38.2 ps, since nothing was
 repaired after the tree.
