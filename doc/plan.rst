@@ -1083,9 +1083,10 @@ Static IR drop must be within 3% per rail at 1.25 times the power of the
 workload (full-rate lookups with prefetch and invalidations). Static drop scales
 with current, so we sign off 3% / 1.25 = 2.4% at the workload's power, at SS,
 with 3.5 mW per macro. At 0.63 V that is 15.1 mV on each rail. The macros alone
-draw 31.5 mW, or 50 mA. The workload's power was 81.0 mW at the typical corner, 60.3 mW of it
-the macros' Liberty power, and the drop 4.45% on VDD and 3.28% on VSS, over
-the 2.4% (sign-off power and ir checks, runs/010). The bumps sit directly over
+draw 31.5 mW, or 50 mA. The workload's power was 81.0 mW at SS, 60.3 mW of it the macros' (their
+Liberty power of about 3.2 mW each with the 3.5 mW added to each by the
+sign-off command), and the drop 4.45% on VDD and 3.28% on VSS, over the 2.4%
+(sign-off power and ir checks, runs/010). The bumps sit directly over
 the block, so no other level's drop is added and the whole 2.4% belongs to it.
 
 The grid has these layers:

@@ -163,7 +163,7 @@ printed them::
 
 The run wrote runs/signoff.csv (``--record``), so the next full run's
 record check compares its figures with these. Its main figures: power
-81.0 mW (60.3 mW of it the macros' Liberty power), cell area 14,031.5 um2,
+81.0 mW at SS (60.3 mW of it the macros'), cell area 14,031.5 um2,
 utilization 53.3%, wire 830,241 um, setup slack -61.9 ps, hold slack
 -444 ps (shift mode).
 
@@ -203,12 +203,15 @@ What failed, and why:
 * **ir**: static drop 4.45% on VDD (28.0 mV, at the clock buffer of the
   slice 1 tag macro near the south edge) and 3.28% on VSS (20.7 mV, at the
   same macro) against 2.4%, at 81.0 mW, with each rail fed over its M9
-  straps. Of that power 60.3 mW is the macros' Liberty power, 6.7 mW a
-  macro against the 3.5 mW of the specification's Power grid and IR drop
-  section. The power check ran at the typical corner (the command's
-  default), where that section asks for SS; the sign-off configuration does
-  not set the corner yet. The drop is worst at the south edge, where the
-  macros' own rails and the thin M5 straps over them carry the current.
+  straps, at SS. Of that power 60.3 mW is the macros': Liberty gives each
+  about 3.2 mW in the workload (power/instances.tsv of the run), and the
+  specification's limit of 3.5 mW a macro is added to that, since the
+  command adds ``macro_mw`` to each instance, so each macro counts 6.7 mW
+  where the specification's Power grid and IR drop section assumes 3.5 mW.
+  The drop is therefore judged at more macro current than the specification
+  asks for; how much of the miss that accounts for has not been measured.
+  The drop is worst at the south edge, where the macros' own rails and the
+  thin M5 straps over them carry the current.
 
 The lock check printed N/A because the clean checkout's folder has no lock
 beside it; ``signoff lock`` in the working checkout printed ``LOCK PASS``.

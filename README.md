@@ -77,7 +77,7 @@ iteration. runs/README.rst has the table of runs.
 | SLVT share of cells | at most 35% | 13.7% | `make check-targets` on the same database |
 | hold buffers | under 10% of cell area | 4.0% (7,643 buffers) | `make check-targets` on the same database |
 | scan chains | eight, longest within 2% of the mean, under 1% of hops over 20 um | eight, 0.04% over the mean, 0.17% of hops | `make check-targets` on the same database |
-| static IR drop | 2.4% at the workload's power | 4.45% on VDD (28.0 mV), 3.28% on VSS (20.7 mV) at 81.0 mW | sign-off ir check, runs/010, commit 4b33233 |
+| static IR drop | 2.4% at the workload's power | 4.45% on VDD (28.0 mV), 3.28% on VSS (20.7 mV) at 81.0 mW at SS, with 6.7 mW a macro where the requirement assumes 3.5 (see signoff/pending) | sign-off ir check, runs/010, commit 4b33233 |
 
 ## Layout of the repository
 
