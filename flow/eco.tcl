@@ -191,7 +191,47 @@ if {[dict size $dirty_nets]} {
   }
   set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
   global_route -congestion_iterations 100
-  detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # The router can stop with DRT-1231 (a pin without an access point) on a
+  # net that the ECO did not touch, whose old wires block the access of a
+  # neighbour. That net's wires are destroyed too and the router runs again.
+  # The error's text is only its code, so the pins are read from a copy of
+  # the router's messages. A pin that fails twice stops the stage.
+  set failed_pins {}
+  for {set attempt 1} {1} {incr attempt} {
+    set messages $build_dir/5_3_eco_route_$attempt.txt
+    utl::teeFileBegin $messages
+    set status [catch {detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} result]
+    utl::teeFileEnd
+    if {!$status} break
+    set channel [open $messages]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      lappend pins $pin
+    }
+    if {[llength $pins] == 0} {
+      error "eco: detailed_route failed: $result"
+    }
+    foreach pin $pins {
+      if {$pin in $failed_pins || $attempt >= 6} {
+        error "eco: pin $pin has no access point after its net's wires were destroyed"
+      }
+      lappend failed_pins $pin
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: DRT-1231 names $pin, whose instance is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: route attempt $attempt stopped at $pin; the wires of [$net getName] are destroyed"
+    }
+  }
 }
 
 # Fill
