@@ -28,14 +28,17 @@ function:
 # global placement, with its chains stitched in a folder of its own.
 CI_PLACED = $(FLOW_BUILD)/ci/3_stitch.odb
 
+# Its fifteen timing sessions (five modes at three corners) start after the
+# function checks have ended, so they take twelve cores.
 early: $(CI_PLACED)
-	$(SIGNOFF) --early $(CI_PLACED) -j 4 --out build/signoff/early
+	$(SIGNOFF) --early $(CI_PLACED) -j 12 --out build/signoff/early
 
 ci-flow: early
 	$(MAKE) check-floorplan TARGETS_FLOORPLAN_DB=$(CI_PLACED)
 
 # the test command of every landing
-# The function checks and the flow share the machine, 10 and 4 cores.
+# The function checks (10 cores) and the flow (4 threads) share the
+# machine; the function checks end before the early check starts.
 ci:
 	$(MAKE) -j 2 function ci-flow
 
