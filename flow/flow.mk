@@ -186,3 +186,18 @@ $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb $(FLOW_STAMPS)/image.sha
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Pictures of the route
+# congestion-map: the global route's guide demand on M2 to M4
+# (scripts/congestion_map.tcl, scripts/congestion_png.py).
+# marker-map: the detailed router's remaining markers by bin, layer and
+# region (scripts/marker_map.py); fails when the router wrote no report.
+.PHONY: congestion-map marker-map
+congestion-map: $(FLOW_BUILD)/5_1_grt.odb
+	CONGESTION_DB=$< CONGESTION_TSV=$(FLOW_BUILD)/congestion_grt.tsv $(FLOW_OPENROAD) scripts/congestion_map.tcl
+	for layer in M2 M3 M4; do \
+		python3 scripts/congestion_png.py $(FLOW_BUILD)/congestion_grt.tsv $$layer $(FLOW_BUILD)/congestion_grt_$$layer.png || exit 1; \
+	done
+
+marker-map: $(FLOW_BUILD)/5_2_route.odb
+	python3 scripts/marker_map.py $(FLOW_BUILD)/5_2_route_markers.png 287.0 179.4 $(FLOW_BUILD)/5_2_route_drc.rpt
