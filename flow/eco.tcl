@@ -80,72 +80,118 @@ for {set round 1} {$round <= 8} {incr round} {
   if {$round_swaps == 0} break
 }
 
-# Slew, capacitance and fanout
-# The extracted parasitics of both corners are loaded, so repair sees the
-# routed wires. Its new buffers have no extracted wire and are estimated.
-repair_design -slew_margin 5 -cap_margin 5
-
-# Hold by delay buffers on the short branch
-# A buffer at a D pin also slows that pin's setup paths. Each failing
-# endpoint takes its buffers at the latest pin of its hold path whose setup
-# slack at the slow corner pays for them, so a miss whose long path shares
-# only the last gate is mended ahead of that gate.
-set hold_margin 5.0
-set buffer_delay 12.0
-set slow_buffer_delay 30.0
-set setup_reserve 10.0
-set buffer_cell BUFx2_ASAP7_75t_R
-set hold_paths [failing_paths min fast $hold_margin]
-set plans {}
-foreach path $hold_paths {
-  lassign $path endpoint slack pins
-  set count [expr {int(ceil(($hold_margin - $slack) / $buffer_delay))}]
-  set best_pin ""
-  set best_afford 0
-  foreach pin [lreverse $pins] {
-    if {[get_property $pin direction] ne "input"} continue
-    if {[get_property $pin is_register_clock]} continue
-    if {[sta::sta_to_db_pin $pin] eq "NULL"} continue
-    set afford [expr {int(floor(([get_property $pin slack_max] - $setup_reserve) / $slow_buffer_delay))}]
-    if {$afford >= $count} {
-      set best_pin $pin
-      set best_afford $count
-      break
-    }
-    if {$afford > $best_afford} {
-      set best_pin $pin
-      set best_afford $afford
-    }
-  }
-  if {$best_pin eq ""} {
-    puts "hold: no pin of the path to [get_full_name $endpoint] can take a buffer"
-    continue
-  }
-  set name [get_full_name $best_pin]
-  if {![dict exists $plans $name] || [dict get $plans $name] < $best_afford} {
-    dict set plans $name $best_afford
-  }
-}
-
+# Edits that need new wires
+# Buffers for slew and hold need the router on the routed database. Its
+# incremental run on the fourth pass's database (runs/011) read the kept
+# wires with 1.2 million markers at 40% of its first iteration and 42.7 GB,
+# and was stopped; until that is understood the stage makes only edits that
+# keep every wire: threshold swaps for setup above, and for hold below.
+# FLOW_ECO_REROUTE=1 turns the buffer edits and the reroute back on.
+set eco_reroute [expr {[info exists ::env(FLOW_ECO_REROUTE)] && $::env(FLOW_ECO_REROUTE) eq "1"}]
 set touched_insts {}
-set inserted 0
-if {[dict size $plans]} {
-  # The resizer keeps its own wire estimates of the nets it splits.
-  estimate_parasitics -placement
-  dict for {name count} $plans {
-    set pin [get_pins $name]
-    set iterm [sta::sta_to_db_pin $pin]
-    lappend touched_insts [$iterm getInst]
-    lassign [$iterm getAvgXY] found x y
-    for {set index 0} {$index < $count} {incr index} {
-      incr inserted
-      insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
-        -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
-        -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+if {$eco_reroute} {
+  # Slew, capacitance and fanout
+  # The extracted parasitics of both corners are loaded, so repair sees the
+  # routed wires. Its new buffers have no extracted wire and are estimated.
+  repair_design -slew_margin 5 -cap_margin 5
+
+  # Hold by delay buffers on the short branch
+  # A buffer at a D pin also slows that pin's setup paths. Each failing
+  # endpoint takes its buffers at the latest pin of its hold path whose setup
+  # slack at the slow corner pays for them, so a miss whose long path shares
+  # only the last gate is mended ahead of that gate.
+  set hold_margin 5.0
+  set buffer_delay 12.0
+  set slow_buffer_delay 30.0
+  set setup_reserve 10.0
+  set buffer_cell BUFx2_ASAP7_75t_R
+  set hold_paths [failing_paths min fast $hold_margin]
+  set plans {}
+  foreach path $hold_paths {
+    lassign $path endpoint slack pins
+    set count [expr {int(ceil(($hold_margin - $slack) / $buffer_delay))}]
+    set best_pin ""
+    set best_afford 0
+    foreach pin [lreverse $pins] {
+      if {[get_property $pin direction] ne "input"} continue
+      if {[get_property $pin is_register_clock]} continue
+      if {[sta::sta_to_db_pin $pin] eq "NULL"} continue
+      set afford [expr {int(floor(([get_property $pin slack_max] - $setup_reserve) / $slow_buffer_delay))}]
+      if {$afford >= $count} {
+        set best_pin $pin
+        set best_afford $count
+        break
+      }
+      if {$afford > $best_afford} {
+        set best_pin $pin
+        set best_afford $afford
+      }
+    }
+    if {$best_pin eq ""} {
+      puts "hold: no pin of the path to [get_full_name $endpoint] can take a buffer"
+      continue
+    }
+    set name [get_full_name $best_pin]
+    if {![dict exists $plans $name] || [dict get $plans $name] < $best_afford} {
+      dict set plans $name $best_afford
     }
   }
+
+  set inserted 0
+  if {[dict size $plans]} {
+    # The resizer keeps its own wire estimates of the nets it splits.
+    estimate_parasitics -placement
+    dict for {name count} $plans {
+      set pin [get_pins $name]
+      set iterm [sta::sta_to_db_pin $pin]
+      lappend touched_insts [$iterm getInst]
+      lassign [$iterm getAvgXY] found x y
+      for {set index 0} {$index < $count} {incr index} {
+        incr inserted
+        insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+          -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+          -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+      }
+    }
+  }
+  puts "hold: $inserted buffers at [dict size $plans] pins for [llength $hold_paths] endpoints"
+} else {
+  # Hold by threshold swaps
+  # Every LVT or SLVT cell of a failing hold path's data path goes to the
+  # next slower flavour (SLVT to LVT, LVT to RVT) when the setup slack at the
+  # slow corner on its output stays above the reserve. Flops, latches and
+  # clock gates keep theirs. The flavours share one layout.
+  set hold_margin 5.0
+  set setup_reserve 20.0
+  set slower {SL L L R}
+  set hold_swapped 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set round_swaps 0
+    set hold_paths [failing_paths min fast $hold_margin]
+    foreach path $hold_paths {
+      foreach pin [lindex $path 2] {
+        if {[get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour]} continue
+        if {[string match ICG* $base] || [string match *DFF* $base] || [string match SDF* $base]
+            || [string match DLL* $base]} continue
+        if {[get_property $pin slack_max] < $setup_reserve} continue
+        set twin [get_lib_cells -quiet */${base}_ASAP7_75t_[dict get $slower $flavour]]
+        if {[llength $twin] == 0} continue
+        replace_cell [$inst getName] [lindex $twin 0]
+        incr round_swaps
+      }
+    }
+    incr hold_swapped $round_swaps
+    puts "hold round $round: [llength $hold_paths] endpoints under $hold_margin ps, $round_swaps cells swapped to a slower flavour"
+    if {$round_swaps == 0} break
+  }
+  puts "hold: $hold_swapped cells swapped to a slower flavour"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-puts "hold: $inserted buffers at [dict size $plans] pins for [llength $hold_paths] endpoints"
 
 # Legal placement
 # Only new cells and the cells that legalization pushes aside move. Fill
@@ -180,6 +226,9 @@ dict for {name net} $dirty_nets {
   }
 }
 puts "eco: [llength $touched_insts] cells new, moved or resized, [dict size $dirty_nets] nets to reroute"
+if {!$eco_reroute && [dict size $dirty_nets]} {
+  error "eco: the edits were to keep every wire, but [dict size $dirty_nets] nets lost theirs"
+}
 
 # The reroute and the fill run in a session of their own (eco_route.tcl),
 # so that the router does not share its memory with the timing data.
