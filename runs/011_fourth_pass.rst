@@ -177,6 +177,19 @@ The worst setup paths now end in the tracker's and the install buffer's answer
 registers, and no crossing is among them. The design holds 26,907 um2 of cells
 and macros, 53% of the core.
 
+The placement was decided from the layout pictures of the earlier passes and
+the router's markers by half of the die (86% in the northern half in
+runs/010), not from a congestion picture. After the route, ``make
+congestion-map`` drew the global route's guide demand on this database
+(runs/congestion_grt_m3.png: M3, blocks of 3 x 3 gcells of 0.57 um, white
+empty, black at 1.5 times the capacity left by the reserve). It counts every
+guide box in each gcell it covers, pin guides included, so it reads higher
+than the global router's own usage (M3 0.57 of capacity on average against
+the router's 45.6%), and is a picture of where the demand lies, not a count of
+overflow. On M3 18.2% of the blocks are over their capacity, in a band across
+the middle of the logic north of the macros; on M2 the same measure is over
+capacity in 55% of the blocks, spread over all the logic.
+
 Detailed route (commit 8d6161e)
 -------------------------------
 
@@ -252,9 +265,120 @@ The first repair iteration::
      - 40.8 GB
 
 After two iterations and 2 h 16 min the router had 2,874 markers left, 45%
-fewer than the third pass after the same two iterations. Its second repair
-iteration was running when this record was written, and the route had to
-stop with it, so the fourth pass has no routed database yet.
+fewer than the third pass after the same two iterations. That run was
+stopped by the end of its session in the second repair iteration.
+
+Detailed route to the end (commit 8d6161e)
+------------------------------------------
+
+The same route, from the same global-route database and at the same twelve
+threads, ran again in the next session and ended with no marker. The first
+two iterations gave the same counts as before (the router repeats exactly at
+a pinned thread count); the machine was less loaded, so they took less time::
+
+  [INFO DRT-0199]   Number of violations = 26226.     (iteration 0)
+  [INFO DRT-0199]   Number of violations = 2874.      (iteration 1)
+  [INFO DRT-0199]   Number of violations = 1668.      (iteration 2)
+  [INFO DRT-0199]   Number of violations = 41.        (iteration 3)
+  [INFO DRT-0199]   Number of violations = 1.         (iteration 4, guides tiles)
+  [INFO DRT-0199]   Number of violations = 1.         (iteration 5, guides tiles)
+  [INFO DRT-0199]   Number of violations = 0.         (iteration 6, stubborn tiles)
+  [INFO DRT-0267] cpu time = 32:17:32, elapsed time = 02:54:48, memory = 33482.78 (MB), peak = 40124.12 (MB)
+
+.. list-table:: Router iterations, fourth pass, twelve threads
+   :header-rows: 1
+
+   * - iteration
+     - markers after it
+     - elapsed
+   * - 0 (initial)
+     - 26,226
+     - 41 min 44 s
+   * - 1
+     - 2,874
+     - 69 min 43 s
+   * - 2
+     - 1,668
+     - 40 min 21 s
+   * - 3
+     - 41
+     - 19 min 31 s
+   * - 4 to 6
+     - 0
+     - 2 min 56 s
+   * - whole route, with pin access and guides
+     - 0
+     - 2 h 54 min 48 s, peak 40.1 GB
+
+The wire is 878,419 um (M2 119,384, M3 252,151, M4 250,893, M5 125,398,
+M6 114,012, M7 16,578) with 1,094,882 vias. The route fits the three hours
+that a session can give it, but its peak of 40.1 GB leaves about 7 GB of the
+machine's 47: what takes the memory was not found. The power grid is not
+the cause by count (about 12,500 via stacks from the M2 rails to the M5
+straps on each net, and 1,100 rails a net); the gcells are 0.57 um, so the
+router reads 1.14 million guides.
+
+The router reads 4,004,438 V1 shapes (DRT-0033, region query): these are
+the cuts of the via arrays that join the M1 and M2 rails along their whole
+length, about 1,800 a rail. They are fixed shapes in every worker of every
+iteration; whether they are what takes the memory was not measured. A
+sparser cut pitch between the rails is the first thing to try at the next
+grid change, since it changes the grid and therefore the whole layout.
+
+ECO stage on the routed database (commits fefcbb0 to 7f2aab0)
+-------------------------------------------------------------
+
+On the routed database, with parasitics extracted in the stage (func mode,
+flow settings)::
+
+  setup WNS -32.7 ps TNS -326.4 ps (slow)
+  hold WNS -31.0 ps TNS -82.6 ps (fast)
+
+The first version of the stage made its edits in seven minutes (205 cells to
+SLVT, 5 slew buffers and 1 resize, 64 hold buffers at 60 pins, 163 cells
+new, moved or resized, 350 nets to reroute) and ran the router on the
+database with those nets' wires destroyed. The router kept the other nets'
+wires as their initial routing, yet its first iteration reported 1,232,749
+markers at 40%, most of them boxes of 18 by 36 nm on M2 and M3 of single
+nets that the ECO had not touched, and had reached 42.7 GB of the machine's
+47 after 18 minutes. It was stopped. Why the kept wires read as markers was
+not found.
+
+The stage now keeps every wire (flow/eco.tcl): SLVT swaps for setup as
+before, and for hold each LVT or SLVT cell of a failing hold path goes to the
+next slower flavour where its setup slack at SS stays above 20 ps. Buffers
+and the reroute come back with FLOW_ECO_REROUTE=1. A check in the stage fails
+it if any net lost its wires (seen to fail on a stand-in list of one net)::
+
+  setup round 1: 174 cells swapped to SLVT      (rounds 2 to 8: 5, 5, 3, 3, 4, 5, 6)
+  hold round 1: 60 endpoints under 5.0 ps, 130 cells swapped to a slower flavour
+  hold round 2: 28 endpoints under 5.0 ps, 35 cells swapped to a slower flavour
+  hold round 3: 13 endpoints under 5.0 ps, 0 cells swapped to a slower flavour
+  eco: 0 cells new, moved or resized, 0 nets to reroute
+
+The setup rounds still found cells to swap in the eighth and last round. The
+fillers went in after it (791,102 instances), so the final database has no
+decap. The stage took 7 minutes and the fill 2.
+
+Final database, flow report (commit 7f2aab0)
+--------------------------------------------
+
+The flow's report on the final database (func mode, extracted parasitics)::
+
+  setup WNS -5.4 ps TNS -20.8 ps (slow)
+  hold WNS -25.4 ps TNS -37.2 ps (fast)
+  Design area 26907 um^2 53% utilization.
+
+and 40 pins over the 320 ps slew limit (22.3 ps at most, at place16677/A and
+the tracker's key_page[8] flops), none over capacitance or fanout. The worst
+hold path in the stage's report before the edits runs from a translation-word
+flop on slice 2's gated clock (clock at the flop 244 ps) to a translation flop
+on the register tree whose leaf buffer clkbuf_leaf_473 drives 78.8 ps (clock
+362 ps): the gated and ungated branches differ by 118 ps after routing, and the
+path already holds four hold buffers from the tree stage. Threshold swaps
+cannot give a path like this 30 ps; it needs the buffers that the reroute
+would have placed, or the tree's leaf balanced. The layout picture of this
+database is runs/layout_final.png (make build/flow/6_final.png).
 
 Not run in this pass
 --------------------

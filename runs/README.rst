@@ -168,10 +168,19 @@ Runs
      - 26,907 um2 of cells and macros, 53% of the core
    * - fourth pass, detailed route (runs/011)
      - 8d6161e
-     - detailed route, still running at the landing
-     - not timed
-     - not timed
-     - not timed
+     - detailed route to the end, 2 h 55 min at twelve threads, peak 40.1 GB
+     - -32.7 (func, extracted, before the ECO)
+     - -0.33
+     - -31.0 (func, FF)
      - none
-     - 26,226 router markers after the initial iteration, 2,874 after the first repair iteration
-     - 879 mm of wire after the first repair iteration
+     - 0 router markers after seven iterations
+     - 878 mm of wire, 1,094,882 vias
+   * - fourth pass, ECO and final database, flow report (runs/011)
+     - 7f2aab0
+     - final database and GDS; ECO by threshold swaps only
+     - -5.4
+     - -0.02
+     - -25.4 (func, FF)
+     - none
+     - not judged yet
+     - 26,907 um2 of cells and macros, 53% of the core; 40 pins over the slew limit
