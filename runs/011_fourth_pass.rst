@@ -380,6 +380,50 @@ cannot give a path like this 30 ps; it needs the buffers that the reroute
 would have placed, or the tree's leaf balanced. The layout picture of this
 database is runs/layout_final.png (make build/flow/6_final.png).
 
+Project checks on the final database (commit 7f2aab0)
+------------------------------------------------------
+
+``make own-checks`` on the final netlist and database. The scan shift
+through all eight chains, with the chains read from the STIL::
+
+  chain 0: 1746 flops, 1774 shift cycles compared, 0 mismatches
+  ...
+  chain 7: 1745 flops, 1775 shift cycles compared, 0 mismatches
+
+The reset X check and the BIST runs through the TAP, from the ICL and PDL::
+
+  BIST_STATUS 0x003: done 1 pass 1 fail flags 000000000     (all nine macros pass)
+  BIST_STATUS 0x011: done 1 pass 0 fail flags 000000100     (fault in slice 2's tag macro)
+  BIST_STATUS 0x081: done 1 pass 0 fail flags 000100000     (fault in slice 1's translation macro)
+  BIST_STATUS 0x401: done 1 pass 0 fail flags 100000000     (fault in the context macro)
+
+each with NETSIM PASS; ``make netsim-broken`` fails each damaged input as it
+must (chain length, swapped cells, wrong BIST_STATUS opcode, stuck fail flag,
+undriven control output). ``make check-targets``: all targets met, with 53.3%
+utilization, 16.27% SLVT cells (16,411 of 100,866), hold buffers 3.92% of
+cell area (7,562), chains of 1,745 and 1,746 flops, 18 of 13,956 hops over
+20 um.
+
+Hand-off views of the final database (commit 7f2aab0)
+-----------------------------------------------------
+
+``make views`` built the GDS copy, the abstract LEF (read back: 287.000 x
+179.400 um, 521 pins, pin shapes M4 115, M5 404, M9 11), the netlists, SPEF,
+each mode's SDC and the Liberty models of the five modes at SS and FF.
+``make views-check`` timed each model with its mode's port budgets against
+the flat run::
+
+  func_SS: OPEN 519 ports, largest difference 0.715 ps (ats_req_page[11] setup) outside 201 open port checks
+  shift_FF: OPEN 519 ports, largest difference 0.716 ps (ats_req_page[11] setup) outside 45 open port checks
+  tap_SS: OPEN 519 ports, largest difference 0.715 ps (ats_req_page[11] setup) outside 13 open port checks
+
+Every port is within 0.72 ps of the flat run in all ten models apart from the
+four named limits of the model writer, which stay open as in runs/010: output
+hold from the latest arrival (up to 204.5 ps at SS, dma_rsp_valid), reset
+recovery under a bound that ignores clock latency (up to 448.3 ps), scan_out
+setup where the buffers stand up to 75 um from the pins (up to 67.1 ps), and
+ahb_hwdata in shift behind the clock gate that scan_en holds open.
+
 Not run in this pass
 --------------------
 
