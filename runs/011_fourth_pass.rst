@@ -356,7 +356,11 @@ it if any net lost its wires (seen to fail on a stand-in list of one net)::
   hold round 3: 13 endpoints under 5.0 ps, 0 cells swapped to a slower flavour
   eco: 0 cells new, moved or resized, 0 nets to reroute
 
-The setup rounds still found cells to swap in the eighth and last round. The
+The setup rounds still found cells to swap in the eighth and last round. A
+trial of the stage in a build folder of its own, which also swapped the
+driver of each net with a pin over the slew limit to SLVT, mended 7 of the 40
+slew pins of the flow's report and left setup and hold as they were; it is
+not in the stage. The
 fillers went in after it (791,102 instances), so the final database has no
 decap. The stage took 7 minutes and the fill 2.
 
@@ -424,15 +428,57 @@ recovery under a bound that ignores clock latency (up to 448.3 ps), scan_out
 setup where the buffers stand up to 75 um from the pins (up to 67.1 ps), and
 ahb_hwdata in shift behind the clock gate that scan_en holds open.
 
-Not run in this pass
---------------------
+Sign-off run of the final database (commit 7f2aab0)
+---------------------------------------------------
 
-The route did not end, so nothing after it ran: the ECO stage on a routed
-database, the final database and extraction, the GDS, the hand-off views and
-the STIL on the new layout, the project's own checks on the new netlist and a
-full ``make signoff``. The figures of signoff/pending are still those of
-runs/010. The crossings check has not judged the register bridge's new core
-copy, since it reads the final netlist. The drop of the new grid is an
-estimate. The peak memory of 40.8 GB leaves about 6 GB of the machine's 47,
-so the router cannot take more threads, and its run time of more than an hour
-an iteration early on means a full route needs most of a session.
+``signoff run signoff/atc.toml -j 13`` on the final database and GDS, in
+build/signoff/atc, started at the GDS's completion. Checks reported while
+this record was written (the run's verdict line follows below)::
+
+  PASS  lock, design, size, structure, bench, coverage, mutants, placement, equiv, gatesim, rtl
+  FAIL  lvs          6 of 8 items passed
+          fail gds/wires: 17 wires, vias or pins of the database are missing from the GDS: on M2 at 104.874 21.555 um, ...
+          fail pending/shorts: nothing fails under the pending row atc:lvs:shorts: remove the row
+  FAIL  drc          rule/V1.M2.EN.2 28659, rule/M3.S.6 1221, rule/M2.S.6 236, rule/V1.S.3 6, rule/M4.S.2 2 (105 of 522 windows)
+
+The timing reports of the run, worst slack of each mode and corner (sign-off
+settings: 5% OCV, 10% on the macros, the locked uncertainties)::
+
+  func     SS setup -5.4 ps   SS hold -0.6 ps    FF setup +172.6 ps  FF hold -25.4 ps
+  capture  SS setup -5.4 ps   SS hold -0.6 ps
+  bist     SS setup -5.4 ps   SS hold -0.6 ps    FF setup +172.6 ps  FF hold -25.4 ps
+  shift    SS setup +642.6 ps SS hold -38.7 ps   FF setup +751.3 ps  FF hold -26.5 ps
+  tap                                            FF setup +751.3 ps  FF hold -25.4 ps
+
+against -61.9 ps of setup, -14.1 ps of hold in func mode and -444 ps of hold in
+shift mode in runs/010. The shift misses are no longer the crossing paths of
+the test clock mux: the worst three are scan_in[0] to scan_in[2] into the
+first flop of their chains, whose clock arrives up to 39 ps after the port
+budget's reference, and they need delay on the scan_in branch. The func
+misses at FF are the translation registers behind slice 2's gated clock
+(above). Slew: 34 pins over the limit at FF and 8 at SS; capacitance: none.
+
+The routing check of the run reads the database back from DEF, and its first
+tile reported 10,000 Min Area markers and 1,828 corner spacing markers where
+the router had finished with none. The DEF holds 13,585 route points with an
+extension of 0; the 17 shapes missing from the GDS are 3 nm segments ending
+in one, and the V1.M2.EN.2 marker examined is a bare via pad. The likely
+cause is that the router's last write of the database turns its small patches
+into such segments, which the GDS writer and the check read differently; the
+third pass, whose routed database was the router's iteration snapshot, had
+no Min Area marker and 55 corner spacing markers in the same check's tiles
+(read with make marker-map's script before this run replaced them). It was
+not proved in this pass.
+
+Not run or not done in this pass
+--------------------------------
+
+- No reroute after the route: the ECO's buffer edits are off, so the hold
+  misses at FF, the scan_in hold misses in shift and the slew pins stay.
+- The cause of the extension-0 segments, the Min Area markers of the routing
+  check, the 17 shapes missing from the GDS and the V1.M2.EN.2 markers is a
+  likely reading, not a proof; no fix was tried.
+- What takes the router's 40 GB was not measured.
+- The timed shift simulation with SDF was not run again (it did not finish at
+  either corner on runs/010).
+- runs/signoff.csv is not renewed, since the run does not pass.

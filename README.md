@@ -9,41 +9,44 @@ and descriptor rings over AHB-Lite. The block is one flat design on ASAP7 at
 1.125 GHz with nine `fakeram_256x128` macros, full scan, clock gating, an
 IEEE 1149.1 TAP and an at-speed March C- BIST of all nine macros.
 
-![final database of the third full pass](runs/layout_final.png)
+![final database of the fourth pass](runs/layout_final.png)
 
-The picture shows the final database of the third full pass (runs/010,
-`make build/flow/6_final.png`), whose route was stopped after its first
-repair iteration: macros in blue at the south, clock buffers in magenta, hold
-buffers in cyan, other cells in green and the M8 and M9 straps across. Signal
-wires are not drawn.
+The picture shows the final database of the fourth pass (runs/011,
+`make build/flow/6_final.png`), routed to the end with no router marker:
+macros in blue at the south, clock buffers in magenta, hold buffers in cyan,
+other cells in green and the M8 and M9 straps across. Signal wires are not
+drawn.
 
 ## Status
 
-The block is not signed off. The latest full sign-off run is that of the
-third pass (runs/010, commit 4b33233, SIGNOFF FAIL with 18 checks passed and
-9 failed), on a route that was stopped after its first repair iteration.
-Every failed item stands in signoff/pending with its figure.
+The block is not signed off. The fourth pass (runs/011) is the first layout
+whose detailed route ran to the end: no router marker after seven
+iterations, in 2 h 55 min at twelve threads with a peak of 40.1 GB. Its
+final database and GDS come from commit 7f2aab0, and a full sign-off run of
+them is recorded in runs/011 with its verdict; every item that it failed
+stands in signoff/pending with its figure and cause.
 
-The fourth pass (runs/011) puts the fixes for the causes of those misses into
-one synthesis and layout. The RTL was frozen at commit 8a00402, and two
-changes have followed at commit 58b41f1. The register bridge copies the held
-address, write flag and write data into core flops on the synchronized
-request, since the held address fanning out into the function-table clock
-gates was the worst setup path of the routed design. The install buffer grants
-its oldest waiting entry instead of its lowest, since one install in the
-`replace` run waited 13,624 edges for its grant behind later ones. The
-placement spreads the logic over the whole core (density 0.49 in place of a
-floor of 0.60), the router reads no fill, the power grid's M8 straps run at
-12.5 um (static drop estimate 1.52% on VDD and 1.25% on VSS, from 3.04% and
-2.08%), the fabric flops are clocked at the core registers' mean in shift
-(14.0 ps off, from about 430 ps), and the scan ports have their constraints,
-loads and input buffers in every mode. The early check on the stitched global
-placement passes sdc and constrained. On global-route parasitics setup is
--31.6 ps and hold -17.1 ps (from -65.7 ps and -10.7 ps). The router left
-2,874 markers after two iterations (5,238 in runs/010) and was still running
-when these figures were written, so the ECO stage,
-the final database, the GDS and a full sign-off run of this pass have not run,
-and the misses in signoff/pending stand until that run judges them.
+The fourth pass put the fixes for the third pass's misses into one synthesis
+and layout. The RTL was frozen at commit 8a00402, and two changes have
+followed at commit 58b41f1. The register bridge copies the held address,
+write flag and write data into core flops on the synchronized request, since
+the held address fanning out into the function-table clock gates was the
+worst setup path of the routed design. The install buffer grants its oldest
+waiting entry instead of its lowest, since one install in the `replace` run
+waited 13,624 edges for its grant behind later ones. The placement spreads
+the logic over the whole core (density 0.49 in place of a floor of 0.60), the
+router reads no fill, the power grid's M8 straps run at 12.5 um, the fabric
+flops are clocked at the core registers' mean in shift (14.0 ps off, from
+about 430 ps), and the scan ports have their constraints, loads and input
+buffers in every mode.
+
+The ECO stage keeps every wire: the router's incremental run on the routed
+database read the kept wires with 1.2 million markers at 40% of its first
+iteration and 42.7 GB, and was stopped, so the stage swaps threshold flavours
+only (205 cells to SLVT for setup, 165 to a slower flavour for hold). On the
+flow's report of the final database (func mode, extracted) setup is -5.4 ps
+and hold -25.4 ps, with 40 pins over the slew limit; the hold misses and the
+slew pins need the buffers that the reroute would have placed.
 
 | item | state |
 |---|---|
@@ -54,17 +57,17 @@ and the misses in signoff/pending stand until that run judges them.
 | mutants | 29 of 30 caught (bar 26), 19 of 20 in control logic (bar 14), in CI |
 | coverage | 99.4% of lines and 99.6% of branches (bar 90%), in CI |
 | outline | 287.0 x 179.4 um, 1.60:1, long side north, from the routed area of the first pass |
-| scan | eight chains of 1,738 or 1,739 flops, one lockup latch, 0.17% of hops over 20 um after reordering on the tree |
+| scan | eight chains of 1,745 or 1,746 flops, one lockup latch, 0.13% of hops over 20 um after reordering on the tree (runs/011) |
 | clock tree | built; macros clocked 45.2 to 63.1 ps ahead of the registers at FF, fabric flops 14.0 ps from the core mean in shift (runs/011) |
-| timing | on global-route parasitics of the fourth pass, -31.6 ps of setup at SS and -17.1 ps of hold at FF in func mode (flow report, runs/011); the latest sign-off figures are those of runs/010 on extracted parasitics of its stopped route, -61.9 ps of setup at SS, -14.1 ps of hold at FF in func mode and up to -444 ps of hold in shift mode |
-| routing | fourth pass: global route without overflow; detailed route at 26,226 markers after its initial iteration (54 min) and 2,874 after the first repair iteration (82 min, peak 40.8 GB), still running at the landing (runs/011); no route of this layout has run to the end |
-| timing ECO | `flow/eco.tcl` (`make eco`), a stage of the chain to the GDS: SLVT swaps on failing setup paths, slew and capacitance repair, hold buffers at the latest pin of each failing path whose setup slack pays for them, reroute of the touched nets and fill. Its edits and the choice of nets have run on the routed database of runs/010 with the router left out (276 cells, 565 nets); it has not yet run on a converged route |
-| utilization | 53.3% of the core on the final database (`make check-targets`, runs/010) |
+| timing | fourth pass, final database, flow report in func mode on extracted parasitics: setup -5.4 ps at SS, hold -25.4 ps at FF, 40 pins over the slew limit (runs/011); the sign-off figures of every mode are in runs/011 |
+| routing | fourth pass: global route without overflow; detailed route to the end with no router marker, seven iterations in 2 h 55 min at twelve threads, peak 40.1 GB of 47 (runs/011); what takes the router's memory is not found |
+| timing ECO | `flow/eco.tcl` and `flow/eco_route.tcl` (`make eco`), a stage of the chain to the GDS. On the fourth pass it keeps every wire: 205 cells to SLVT for setup and 165 to a slower flavour for hold, then fill (runs/011). Buffers for slew and hold and the reroute of their nets (`FLOW_ECO_REROUTE=1`) are off, since the router's incremental run on the routed database read the kept wires with 1.2 million markers and was stopped |
+| utilization | 53.3% of the core on the final database (`make check-targets`, runs/011) |
 | power grid | M1/M2 rails, M5 to M7 straps, M8 at 12.5 um and M9 at the bump pitch; static drop estimated at 1.52% on VDD and 1.25% on VSS at 52 mW (`make ir-estimate`, runs/011), not yet judged by the sign-off ir check |
-| hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC and Liberty models of the five modes at SS and FF; `make views-check` holds each port within 2 ps of the flat run apart from four named limits of the model writer; run on the runs/010 database |
-| test descriptions | STIL of the chains (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; the netlist simulations run from them, and `make netsim-broken` shows each rejects a damaged input (runs/010 netlist); timed shift with SDF did not finish at either corner |
+| hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC and Liberty models of the five modes at SS and FF; `make views-check` holds each port within 2 ps of the flat run apart from four named limits of the model writer; run on the runs/010 database, see runs/011 for the fourth pass |
+| test descriptions | STIL of the chains (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; on the fourth pass's final netlist the shift through all eight chains, the reset X check and the four BIST runs pass, and `make netsim-broken` rejects each damaged input (runs/011); timed shift with SDF did not finish at either corner (runs/010) |
 | integration notes | `doc/integration.rst` and `doc/test.rst` |
-| CI | `make ci`: function checks beside the flow to global placement, early check and floorplan and scan targets on the stitched global placement; 33 minutes from a clean clone on a loaded machine, against the 20-minute aim |
+| CI | `make ci`: function checks beside the flow to global placement, early check (now on 12 cores) and floorplan and scan targets on the stitched global placement; 31 minutes at the last landing, against the 20-minute aim |
 
 ## Targets and results
 
@@ -82,11 +85,11 @@ iteration. runs/README.rst has the table of runs.
 | core clock at SS | 888.889 ps | WNS -61.9 ps, 423 endpoints missing by 5.9 ns in all, on extracted parasitics | sign-off slack check, runs/010, commit 4b33233 |
 | hold at FF | met | WNS -14.1 ps in func mode (42 endpoints, 0.21 ns in all); in shift mode -444 ps at SS and -274 ps at FF | sign-off slack check, runs/010, commit 4b33233 |
 | macro clock advance at FF | at least 40 ps | 51.0 to 60.7 ps | runs/009, commit f3af66a |
-| utilization on the routed database | 53% | 53.3% | `make check-targets` on the final database, runs/010, commit 4b33233 |
+| utilization on the routed database | 53% | 53.3% | `make check-targets` on the final database, runs/011, commit 7f2aab0 |
 | outline | near 1.6:1, long side north | 287.0 x 179.4 um, 1.60 | `make check-targets` on the same database |
-| SLVT share of cells | at most 35% | 13.7% | `make check-targets` on the same database |
-| hold buffers | under 10% of cell area | 4.0% (7,643 buffers) | `make check-targets` on the same database |
-| scan chains | eight, longest within 2% of the mean, under 1% of hops over 20 um | eight, 0.04% over the mean, 0.17% of hops | `make check-targets` on the same database |
+| SLVT share of cells | at most 35% | 16.3% (16,411 of 100,866 cells) | `make check-targets` on the same database |
+| hold buffers | under 10% of cell area | 3.9% (7,562 buffers) | `make check-targets` on the same database |
+| scan chains | eight, longest within 2% of the mean, under 1% of hops over 20 um | eight, 0.04% over the mean, 0.13% of hops | `make check-targets` on the same database |
 | static IR drop | 2.4% at the workload's power | 4.45% on VDD (28.0 mV), 3.28% on VSS (20.7 mV) at 81.0 mW at SS, with 6.7 mW a macro, on the third pass's grid; the fourth pass's grid is estimated at 1.52% and 1.25% at 52 mW with 3.5 mW a macro (`make ir-estimate`, runs/011, commit acf705a) | sign-off ir check, runs/010, commit 4b33233 |
 
 ## Layout of the repository
