@@ -15,16 +15,13 @@ set_wire_parasitics
 set_dont_use $place_dont_use
 
 # Extracted parasitics
-proc read_extracted {file} {
-  global platform_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $file
-  foreach corner {slow fast} {
-    read_spef -corner $corner $file
-  }
+# The extraction runs in a session of its own (eco_extract.tcl): the
+# extractor rewrites the wires of the database it reads and drops the
+# router's patches (190,147 RECT shapes on the fourth pass), so the session
+# that writes the edited database only reads the SPEF.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_3_eco_before.spef
 }
-read_extracted $build_dir/5_3_eco_before.spef
 report_stage $build_dir/5_3_eco_before.rpt
 
 # Path data

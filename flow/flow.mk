@@ -36,7 +36,7 @@ flow_inputs_setup = flow/cts_repair.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FL
 flow_inputs_cts = flow/cts_hold.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
 flow_inputs_grt = flow/grt.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
 flow_inputs_route = flow/drt.tcl $(FLOW_SETUP)
-flow_inputs_eco = flow/eco.tcl flow/eco_route.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
+flow_inputs_eco = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
 flow_inputs_final = flow/final.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
 flow_inputs_gds = $(FLOW_GDS_INPUTS)
 flow_inputs_image = flow/image_boxes.tcl flow/image.py
@@ -146,10 +146,12 @@ route-stop:
 	@if pgrep -f '[f]low/drt[.]tcl' > /dev/null; then echo "route-stop: the router is still running"; false; fi
 	ROUTE_STOP_ITER=$(ROUTE_STOP_ITER) ROUTE_LOG=$(or $(ROUTE_LOG),$(FLOW_BUILD)/5_2_route.console) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_2_route_stop.log flow/route_stop.tcl
 
-# The ECO's edits and its reroute run in two sessions: the router does not
-# share its memory with the timing data.
+# The ECO's extraction, its edits and its reroute run in three sessions: the
+# extractor drops the router's patches from the database it reads, and the
+# router does not share its memory with the timing data.
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
-	rm -f $@ $(FLOW_BUILD)/5_3_eco_edit.odb $(FLOW_BUILD)/5_3_eco_dirty.txt
+	rm -f $@ $(FLOW_BUILD)/5_3_eco_edit.odb $(FLOW_BUILD)/5_3_eco_dirty.txt $(FLOW_BUILD)/5_3_eco_before.spef
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_3_eco_extract.log flow/eco_extract.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
 	$(call flow_log_clean,$(FLOW_BUILD)/5_3_eco.log)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/5_3_eco_route.log flow/eco_route.tcl > $(FLOW_BUILD)/5_3_eco_route.console 2>&1 \

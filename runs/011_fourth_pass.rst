@@ -459,25 +459,40 @@ misses at FF are the translation registers behind slice 2's gated clock
 (above). Slew: 34 pins over the limit at FF and 8 at SS; capacitance: none.
 
 The routing check of the run reads the database back from DEF, and its first
-tile reported 10,000 Min Area markers and 1,828 corner spacing markers where
-the router had finished with none. The DEF holds 13,585 route points with an
-extension of 0; the 17 shapes missing from the GDS are 3 nm segments ending
-in one, and the V1.M2.EN.2 marker examined is a bare via pad. The likely
-cause is that the router's last write of the database turns its small patches
-into such segments, which the GDS writer and the check read differently; the
-third pass, whose routed database was the router's iteration snapshot, had
-no Min Area marker and 55 corner spacing markers in the same check's tiles
-(read with make marker-map's script before this run replaced them). It was
-not proved in this pass.
+tile reported 10,000 Min Area markers (9,092 on M2) and 1,828 corner spacing
+markers where the router had finished with none; the first Min Area marker is
+a bare 28 x 18 nm M2 pad between a V1 and a V2. The cause was found after the
+run, by writing a DEF of each database and counting the router's patches
+(RECT shapes in the nets' routing)::
+
+  router's snapshot after iteration 5 (drt_iter5.odb)   190,147
+  routed database (5_2_route.odb)                       190,147
+  5_2_route.odb after extract_parasitics in a session        0
+  ECO stage's output (5_3_eco.odb)                           0
+  final database (6_final.def)                               0
+
+The extractor rewrites the wires of the database that it reads and drops the
+patches, and the ECO stage extracted in the session that writes its edited
+database. The min-area patches on stacked via pads are what the routing
+check's Min Area markers, the drc's V1.M2.EN.2 markers at bare pads and
+probably the 17 shapes missing from the GDS (3 nm route segments with an
+extension of 0, whose patch was dropped) lack. The third pass's ECO edits
+never reached its final database, which is why it had none of these markers.
+The ECO stage now extracts in a session of its own (flow/eco_extract.tcl),
+which writes only the SPEF. Built with it in a build folder of its own, the
+final DEF holds all 190,147 patches and the stage made the same edits (same
+parasitics, same swaps); that database has not yet had a sign-off run. The
+first version of the stage fed its reroute the database that its extraction
+had stripped, so the 1.2 million markers of that incremental route were most
+likely these bare pads too; the reroute has not been tried again.
 
 Not run or not done in this pass
 --------------------------------
 
 - No reroute after the route: the ECO's buffer edits are off, so the hold
   misses at FF, the scan_in hold misses in shift and the slew pins stay.
-- The cause of the extension-0 segments, the Min Area markers of the routing
-  check, the 17 shapes missing from the GDS and the V1.M2.EN.2 markers is a
-  likely reading, not a proof; no fix was tried.
+- The sign-off run judged the database without the router's patches; the
+  extraction fix has not been judged by a sign-off run.
 - What takes the router's 40 GB was not measured.
 - The timed shift simulation with SDF was not run again (it did not finish at
   either corner on runs/010).

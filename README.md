@@ -43,10 +43,16 @@ buffers in every mode.
 The ECO stage keeps every wire: the router's incremental run on the routed
 database read the kept wires with 1.2 million markers at 40% of its first
 iteration and 42.7 GB, and was stopped, so the stage swaps threshold flavours
-only (205 cells to SLVT for setup, 165 to a slower flavour for hold). On the
-flow's report of the final database (func mode, extracted) setup is -5.4 ps
-and hold -25.4 ps, with 40 pins over the slew limit; the hold misses and the
-slew pins need the buffers that the reroute would have placed.
+only (205 cells to SLVT for setup, 165 to a slower flavour for hold). The
+sign-off run gives setup -5.4 ps at SS, hold -25.4 ps at FF in func mode and
+-38.7 ps in shift mode (from -61.9, -14.1 and -444 ps), and 34 slew pins; the
+hold misses and the slew pins need the buffers that the reroute would have
+placed. Its routing, drc and lvs checks fail on a database whose router
+patches the ECO stage had dropped: the stage extracted parasitics in the
+session that wrote its database, and the extractor rewrites the wires
+(190,147 patches in the routed database, none after). The stage now extracts
+in a session of its own (after commit 7f2aab0); that fix has not had a
+sign-off run, so the figures here are those of 7f2aab0.
 
 | item | state |
 |---|---|
@@ -59,7 +65,7 @@ slew pins need the buffers that the reroute would have placed.
 | outline | 287.0 x 179.4 um, 1.60:1, long side north, from the routed area of the first pass |
 | scan | eight chains of 1,745 or 1,746 flops, one lockup latch, 0.13% of hops over 20 um after reordering on the tree (runs/011) |
 | clock tree | built; macros clocked 45.2 to 63.1 ps ahead of the registers at FF, fabric flops 14.0 ps from the core mean in shift (runs/011) |
-| timing | fourth pass, final database, flow report in func mode on extracted parasitics: setup -5.4 ps at SS, hold -25.4 ps at FF, 40 pins over the slew limit (runs/011); the sign-off figures of every mode are in runs/011 |
+| timing | fourth pass, sign-off run on commit 7f2aab0: setup -5.4 ps at SS in func, capture and bist mode; hold -25.4 ps at FF (func, bist, tap) and -38.7 ps at SS in shift (scan_in into the first flops); 34 pins over the slew limit at FF (runs/011) |
 | routing | fourth pass: global route without overflow; detailed route to the end with no router marker, seven iterations in 2 h 55 min at twelve threads, peak 40.1 GB of 47 (runs/011); what takes the router's memory is not found |
 | timing ECO | `flow/eco.tcl` and `flow/eco_route.tcl` (`make eco`), a stage of the chain to the GDS. On the fourth pass it keeps every wire: 205 cells to SLVT for setup and 165 to a slower flavour for hold, then fill (runs/011). Buffers for slew and hold and the reroute of their nets (`FLOW_ECO_REROUTE=1`) are off, since the router's incremental run on the routed database read the kept wires with 1.2 million markers and was stopped |
 | utilization | 53.3% of the core on the final database (`make check-targets`, runs/011) |
@@ -73,17 +79,17 @@ slew pins need the buffers that the reroute would have placed.
 
 The bench figures are from the sign-off bench check on commit bc4e5d8. The
 layout figures are func mode with 5% OCV, 10% on the macros and 25 ps of
-setup uncertainty, from the check or stage and the commit named; the
-database of runs/010 comes from a route stopped after its first repair
-iteration. runs/README.rst has the table of runs.
+setup uncertainty, from the check or stage and the commit named. The
+database of runs/011 is routed to the end, but its router patches were
+dropped by the ECO stage's extraction (runs/011). runs/README.rst has the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lookup rate, all hits | at least 100% | 100% | `test=workload` |
 | miss rate per round trip | at least 95% of the depth | 100% | `test=workload` |
 | hit latency | at most 6 cycles | 6 | `test=workload` |
-| core clock at SS | 888.889 ps | WNS -61.9 ps, 423 endpoints missing by 5.9 ns in all, on extracted parasitics | sign-off slack check, runs/010, commit 4b33233 |
-| hold at FF | met | WNS -14.1 ps in func mode (42 endpoints, 0.21 ns in all); in shift mode -444 ps at SS and -274 ps at FF | sign-off slack check, runs/010, commit 4b33233 |
+| core clock at SS | 888.889 ps | WNS -5.4 ps in func, capture and bist mode, on extracted parasitics | sign-off run's timing reports, runs/011, commit 7f2aab0 |
+| hold at FF | met | WNS -25.4 ps in func, bist and tap mode; in shift mode -26.5 ps at FF and -38.7 ps at SS | sign-off run's timing reports, runs/011, commit 7f2aab0 |
 | macro clock advance at FF | at least 40 ps | 51.0 to 60.7 ps | runs/009, commit f3af66a |
 | utilization on the routed database | 53% | 53.3% | `make check-targets` on the final database, runs/011, commit 7f2aab0 |
 | outline | near 1.6:1, long side north | 287.0 x 179.4 um, 1.60 | `make check-targets` on the same database |
