@@ -59,7 +59,7 @@ sign-off run, so the figures here are those of 7f2aab0.
 | specification, interface specification, review table | written; each review row names the run or model that covers it |
 | Murphi protocol models | pass, and each fix turned off gives its counterexample (`make model`, `make -C murphi broken`) |
 | RTL | complete, frozen at 8a00402 with two changes after it at 58b41f1 (register bridge, install buffer grant), `TRACKER_DEPTH` 16 from the first synthesis count (runs/001) |
-| testbench | all twelve runs pass on the RTL and, from three random starts and from all ones, on the synthesis netlist and the final netlist (sign-off gatesim, runs/010) |
+| testbench | all twelve runs pass on the RTL and, from three random starts and from all ones, on the synthesis netlist and the final netlist (sign-off gatesim, runs/011, commit 7f2aab0) |
 | mutants | 29 of 30 caught (bar 26), 19 of 20 in control logic (bar 14), in CI |
 | coverage | 99.4% of lines and 99.6% of branches (bar 90%), in CI |
 | outline | 287.0 x 179.4 um, 1.60:1, long side north, from the routed area of the first pass |
@@ -67,10 +67,10 @@ sign-off run, so the figures here are those of 7f2aab0.
 | clock tree | built; macros clocked 45.2 to 63.1 ps ahead of the registers at FF, fabric flops 14.0 ps from the core mean in shift (runs/011) |
 | timing | fourth pass, sign-off run on commit 7f2aab0: setup -5.4 ps at SS in func, capture and bist mode; hold -25.4 ps at FF (func, bist, tap) and -38.7 ps at SS in shift (scan_in into the first flops); 34 pins over the slew limit at FF (runs/011) |
 | routing | fourth pass: global route without overflow; detailed route to the end with no router marker, seven iterations in 2 h 55 min at twelve threads, peak 40.1 GB of 47 (runs/011); what takes the router's memory is not found |
-| timing ECO | `flow/eco.tcl` and `flow/eco_route.tcl` (`make eco`), a stage of the chain to the GDS. On the fourth pass it keeps every wire: 205 cells to SLVT for setup and 165 to a slower flavour for hold, then fill (runs/011). Buffers for slew and hold and the reroute of their nets (`FLOW_ECO_REROUTE=1`) are off, since the router's incremental run on the routed database read the kept wires with 1.2 million markers and was stopped |
+| timing ECO | `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (`make eco`), a stage of the chain to the GDS. On the fourth pass it keeps every wire: 205 cells to SLVT for setup and 165 to a slower flavour for hold, then fill (runs/011). Buffers for slew and hold and the reroute of their nets (`FLOW_ECO_REROUTE=1`) are off: the router's incremental run read the kept wires with 1.2 million markers and was stopped, most likely because the stage's extraction had stripped the router's patches from the database it rerouted (found later, fixed, reroute not tried again) |
 | utilization | 53.3% of the core on the final database (`make check-targets`, runs/011) |
 | power grid | M1/M2 rails, M5 to M7 straps, M8 at 12.5 um and M9 at the bump pitch; static drop estimated at 1.52% on VDD and 1.25% on VSS at 52 mW (`make ir-estimate`, runs/011), not yet judged by the sign-off ir check |
-| hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC and Liberty models of the five modes at SS and FF; `make views-check` holds each port within 2 ps of the flat run apart from four named limits of the model writer; run on the runs/010 database, see runs/011 for the fourth pass |
+| hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC and Liberty models of the five modes at SS and FF; `make views-check` holds each port within 2 ps of the flat run apart from four named limits of the model writer; on the fourth pass's final database every port of the ten models is within 0.72 ps of the flat run outside those limits (runs/011) |
 | test descriptions | STIL of the chains (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; on the fourth pass's final netlist the shift through all eight chains, the reset X check and the four BIST runs pass, and `make netsim-broken` rejects each damaged input (runs/011); timed shift with SDF did not finish at either corner (runs/010) |
 | integration notes | `doc/integration.rst` and `doc/test.rst` |
 | CI | `make ci`: function checks beside the flow to global placement, early check (now on 12 cores) and floorplan and scan targets on the stitched global placement; 31 minutes at the last landing, against the 20-minute aim |
@@ -135,7 +135,8 @@ The test command, which `.ci/run` calls after installing what it needs, is
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement and placement repair into `build/flow` |
 | `make gds` | every stage to the routed database, the ECO stage, fill and the GDS |
 | `make route-stop ROUTE_STOP_ITER=N` | makes the router's database after iteration N the routed database, when the route stage has to be stopped; the stop is written to `build/flow/5_2_route.stopped` |
-| `make eco` | the timing ECO on the routed database (SLVT swaps, slew and capacitance repair, hold buffers, reroute of the touched nets, fill), a stage of the chain to the GDS |
+| `make eco` | the timing ECO on the routed database, a stage of the chain to the GDS: extraction in a session of its own, SLVT swaps for setup, slower flavours for hold, fill; with `FLOW_ECO_REROUTE=1` slew and capacitance repair, hold buffers and the reroute of the touched nets instead of the hold swaps |
+| `make congestion-map`, `make marker-map` | pictures of the global route's guide demand on M2 to M4 and of the detailed router's markers, into `build/flow` |
 | `make views` | the hand-off views from the final database into `build/views`, and `make views-check` on their timing models |
 | `make stil` | the STIL description of the chains from the final database, into `build/test` |
 | `make signoff` | the GDS, then `signoff run signoff/atc.toml` with every check, then the project's own scripts (`make own-checks`) and the hand-off views (`make views`) |
