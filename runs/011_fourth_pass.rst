@@ -432,17 +432,22 @@ Sign-off run of the final database (commit 7f2aab0)
 ---------------------------------------------------
 
 ``signoff run signoff/atc.toml -j 13`` on the final database and GDS, in
-build/signoff/atc, started at the GDS's completion. Checks reported while
-this record was written (the run's verdict line follows below)::
+build/signoff/atc, started at the GDS's completion (02:05) and had not ended
+two hours later, when this pass had to land: its routing check was in the
+second of its tiles and its ir check on VDD, and the timing checks (slack,
+clocks, electrical, sdc, constrained, exceptions, corners, parasitics) and
+crossings had not printed their lines. The landing stops the run, so it has
+no verdict. The checks that had reported::
 
-  PASS  lock, design, size, structure, bench, coverage, mutants, placement, equiv, gatesim, rtl
+  PASS  lock, design, size, structure, bench, coverage, mutants, placement, equiv, gatesim, rtl, grid, power, macros
   FAIL  lvs          6 of 8 items passed
           fail gds/wires: 17 wires, vias or pins of the database are missing from the GDS: on M2 at 104.874 21.555 um, ...
           fail pending/shorts: nothing fails under the pending row atc:lvs:shorts: remove the row
   FAIL  drc          rule/V1.M2.EN.2 28659, rule/M3.S.6 1221, rule/M2.S.6 236, rule/V1.S.3 6, rule/M4.S.2 2 (105 of 522 windows)
 
-The timing reports of the run, worst slack of each mode and corner (sign-off
-settings: 5% OCV, 10% on the macros, the locked uncertainties)::
+The timing reports that the run had written, read for the worst slack of
+each mode and corner (sign-off settings: 5% OCV, 10% on the macros, the
+locked uncertainties; capture at FF and tap at SS had not been written)::
 
   func     SS setup -5.4 ps   SS hold -0.6 ps    FF setup +172.6 ps  FF hold -25.4 ps
   capture  SS setup -5.4 ps   SS hold -0.6 ps
@@ -496,4 +501,6 @@ Not run or not done in this pass
 - What takes the router's 40 GB was not measured.
 - The timed shift simulation with SDF was not run again (it did not finish at
   either corner on runs/010).
-- runs/signoff.csv is not renewed, since the run does not pass.
+- The sign-off run did not end: no verdict, and no routing, ir, slack,
+  clocks, electrical, sdc, constrained, exceptions, corners, parasitics or
+  crossings line. runs/signoff.csv is not renewed.

@@ -184,3 +184,12 @@ Runs
      - none
      - not judged yet
      - 26,907 um2 of cells and macros, 53% of the core; 40 pins over the slew limit
+   * - fourth pass, sign-off run, unfinished at the landing (runs/011)
+     - 7f2aab0
+     - sign-off run stopped by the landing, no verdict
+     - -5.4 (func, capture, bist)
+     - not read
+     - -25.4 (func, FF); -38.7 (shift, SS)
+     - none
+     - lvs: 17 shapes missing from the GDS, no short; drc: V1.M2.EN.2 28,659 and others in 105 windows, from router patches that the ECO stage's extraction dropped
+     - 14 checks passed, lvs and drc failed, routing and ir unfinished

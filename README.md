@@ -22,9 +22,11 @@ drawn.
 The block is not signed off. The fourth pass (runs/011) is the first layout
 whose detailed route ran to the end: no router marker after seven
 iterations, in 2 h 55 min at twelve threads with a peak of 40.1 GB. Its
-final database and GDS come from commit 7f2aab0, and a full sign-off run of
-them is recorded in runs/011 with its verdict; every item that it failed
-stands in signoff/pending with its figure and cause.
+final database and GDS come from commit 7f2aab0. A full sign-off run of them
+had not ended when this pass landed (its routing and ir checks were still
+running), so it has no verdict; the checks that it finished and its timing
+reports are in runs/011, and every miss that it showed stands in
+signoff/pending with its figure and cause.
 
 The fourth pass put the fixes for the third pass's misses into one synthesis
 and layout. The RTL was frozen at commit 8a00402, and two changes have
@@ -65,7 +67,7 @@ sign-off run, so the figures here are those of 7f2aab0.
 | outline | 287.0 x 179.4 um, 1.60:1, long side north, from the routed area of the first pass |
 | scan | eight chains of 1,745 or 1,746 flops, one lockup latch, 0.13% of hops over 20 um after reordering on the tree (runs/011) |
 | clock tree | built; macros clocked 45.2 to 63.1 ps ahead of the registers at FF, fabric flops 14.0 ps from the core mean in shift (runs/011) |
-| timing | fourth pass, sign-off run on commit 7f2aab0: setup -5.4 ps at SS in func, capture and bist mode; hold -25.4 ps at FF (func, bist, tap) and -38.7 ps at SS in shift (scan_in into the first flops); 34 pins over the slew limit at FF (runs/011) |
+| timing | fourth pass, timing reports of the unfinished sign-off run on commit 7f2aab0: setup -5.4 ps at SS in func, capture and bist mode; hold -25.4 ps at FF (func, bist, tap) and -38.7 ps at SS in shift (scan_in into the first flops); 34 pins over the slew limit at FF (runs/011) |
 | routing | fourth pass: global route without overflow; detailed route to the end with no router marker, seven iterations in 2 h 55 min at twelve threads, peak 40.1 GB of 47 (runs/011); what takes the router's memory is not found |
 | timing ECO | `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (`make eco`), a stage of the chain to the GDS. On the fourth pass it keeps every wire: 205 cells to SLVT for setup and 165 to a slower flavour for hold, then fill (runs/011). Buffers for slew and hold and the reroute of their nets (`FLOW_ECO_REROUTE=1`) are off: the router's incremental run read the kept wires with 1.2 million markers and was stopped, most likely because the stage's extraction had stripped the router's patches from the database it rerouted (found later, fixed, reroute not tried again) |
 | utilization | 53.3% of the core on the final database (`make check-targets`, runs/011) |
@@ -88,8 +90,8 @@ dropped by the ECO stage's extraction (runs/011). runs/README.rst has the table 
 | lookup rate, all hits | at least 100% | 100% | `test=workload` |
 | miss rate per round trip | at least 95% of the depth | 100% | `test=workload` |
 | hit latency | at most 6 cycles | 6 | `test=workload` |
-| core clock at SS | 888.889 ps | WNS -5.4 ps in func, capture and bist mode, on extracted parasitics | sign-off run's timing reports, runs/011, commit 7f2aab0 |
-| hold at FF | met | WNS -25.4 ps in func, bist and tap mode; in shift mode -26.5 ps at FF and -38.7 ps at SS | sign-off run's timing reports, runs/011, commit 7f2aab0 |
+| core clock at SS | 888.889 ps | WNS -5.4 ps in func, capture and bist mode, on extracted parasitics | timing reports of the unfinished sign-off run, runs/011, commit 7f2aab0 |
+| hold at FF | met | WNS -25.4 ps in func, bist and tap mode; in shift mode -26.5 ps at FF and -38.7 ps at SS | timing reports of the unfinished sign-off run, runs/011, commit 7f2aab0 |
 | macro clock advance at FF | at least 40 ps | 51.0 to 60.7 ps | runs/009, commit f3af66a |
 | utilization on the routed database | 53% | 53.3% | `make check-targets` on the final database, runs/011, commit 7f2aab0 |
 | outline | near 1.6:1, long side north | 287.0 x 179.4 um, 1.60 | `make check-targets` on the same database |
