@@ -1,5 +1,5 @@
 Fourth pass: the last RTL changes, a spread placement, a denser grid, the test clock mux and the scan ports
-=========================================================================================================
+===========================================================================================================
 
 This pass puts every fix that the third pass (runs/010) gave a cause for
 into one synthesis and one placement, and judges them at placement, on the
@@ -166,8 +166,7 @@ layers' use (before the repair's 13 buffers)::
   M7              965278         31815            3.30%             0 /  0 /  0
   Total          5394123       1534378           28.45%             0 /  0 /  0
 
- Its repair found 13 slew misses and fixed them
-with 13 buffers. On global-route parasitics, func mode::
+Its repair found 13 slew misses and fixed them with 13 buffers. On global-route parasitics, func mode::
 
   setup WNS -31.6 ps TNS -1993.3 ps (slow)
   hold WNS -17.1 ps TNS -262.7 ps (fast)
@@ -385,7 +384,7 @@ would have placed, or the tree's leaf balanced. The layout picture of this
 database is runs/layout_final.png (make build/flow/6_final.png).
 
 Project checks on the final database (commit 7f2aab0)
-------------------------------------------------------
+-----------------------------------------------------
 
 ``make own-checks`` on the final netlist and database. The scan shift
 through all eight chains, with the chains read from the STIL::
