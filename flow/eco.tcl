@@ -1,6 +1,7 @@
 # atc timing ECO on the routed database
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/libs.tcl
 
 # The router's result depends on its thread count, so it is pinned.
 set_thread_count 12
@@ -56,7 +57,7 @@ foreach inst [$block getInsts] {
 # The flavours share one layout, so no wire moves.
 set setup_target 2.0
 set swapped 0
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= 16} {incr round} {
   set round_swaps 0
   foreach path [failing_paths max slow $setup_target] {
     foreach pin [lindex $path 2] {
@@ -77,43 +78,68 @@ for {set round 1} {$round <= 8} {incr round} {
   if {$round_swaps == 0} break
 }
 
+# Shift paths
+# Hold is mended for shift in the same pass: scan_en is released, so that
+# each flop's SI is timed from the previous flop, and the scan inputs get the
+# tester's minimum input delay of shift mode at the core clock's mean arrival
+# (constraints/atc_scan.sdc). Their maximum stays the one shift cycle of
+# constraints/atc_scan_held.sdc. Sign-off times hold at SS too, where the
+# skew behind the shift misses is larger (runs/011), so hold is read at both
+# corners.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
+
 # Edits that need new wires
-# Buffers for slew and hold need the router on the routed database. Its
-# incremental run on the fourth pass's database (runs/011) read the kept
-# wires with 1.2 million markers at 40% of its first iteration and 42.7 GB,
-# and was stopped; until that is understood the stage makes only edits that
-# keep every wire: threshold swaps for setup above, and for hold below.
-# FLOW_ECO_REROUTE=1 turns the buffer edits and the reroute back on.
+# Buffers for slew and hold need the router on the routed database
+# (eco_route.tcl). Its first incremental run, on commit 7f2aab0, met 1.2
+# million markers at 40% of its first iteration: the stage's extraction had
+# stripped the router's patches from the database it rerouted. With the
+# extraction in a session of its own, the second run (runs/012) ended its
+# first iteration, over the whole die, after 55 minutes with 3,399 markers at
+# 39.6 GB, and its second went at the same pace; it was stopped. Until the
+# router can be held to the touched nets' region, the stage makes only edits
+# that keep every wire: threshold swaps for setup above, and for hold below.
+# FLOW_ECO_REROUTE=1 turns the buffer edits and the reroute on.
 set eco_reroute [expr {[info exists ::env(FLOW_ECO_REROUTE)] && $::env(FLOW_ECO_REROUTE) eq "1"}]
 set touched_insts {}
 if {$eco_reroute} {
   # Slew, capacitance and fanout
   # The extracted parasitics of both corners are loaded, so repair sees the
   # routed wires. Its new buffers have no extracted wire and are estimated.
-  repair_design -slew_margin 5 -cap_margin 5
+  # Sign-off found 34 pins over the slew limit at FF after a repair with a
+  # margin of 5% had found only 6 (runs/011), so the margin is 15%.
+  repair_design -slew_margin 15 -cap_margin 5
 
   # Hold by delay buffers on the short branch
   # A buffer at a D pin also slows that pin's setup paths. Each failing
   # endpoint takes its buffers at the latest pin of its hold path whose setup
   # slack at the slow corner pays for them, so a miss whose long path shares
   # only the last gate is mended ahead of that gate.
+  # Both corners are read, each with its own delay of one buffer.
   set hold_margin 5.0
-  set buffer_delay 12.0
+  set buffer_delay {fast 12.0 slow 30.0}
   set slow_buffer_delay 30.0
   set setup_reserve 10.0
   set buffer_cell BUFx2_ASAP7_75t_R
-  set hold_paths [failing_paths min fast $hold_margin]
+  set hold_paths {}
+  foreach scene {fast slow} {
+    foreach path [failing_paths min $scene $hold_margin] {
+      lappend hold_paths [concat $path $scene]
+    }
+  }
   set plans {}
   foreach path $hold_paths {
-    lassign $path endpoint slack pins
-    set count [expr {int(ceil(($hold_margin - $slack) / $buffer_delay))}]
+    lassign $path endpoint slack pins scene
+    set count [expr {int(ceil(($hold_margin - $slack) / [dict get $buffer_delay $scene]))}]
     set best_pin ""
     set best_afford 0
     foreach pin [lreverse $pins] {
       if {[get_property $pin direction] ne "input"} continue
       if {[get_property $pin is_register_clock]} continue
       if {[sta::sta_to_db_pin $pin] eq "NULL"} continue
-      set afford [expr {int(floor(([get_property $pin slack_max] - $setup_reserve) / $slow_buffer_delay))}]
+      # An unconstrained pin (a slack of about 1e30) affords any count.
+      set setup_slack [expr {min([get_property $pin slack_max], 1.0e6)}]
+      set afford [expr {int(floor(($setup_slack - $setup_reserve) / $slow_buffer_delay))}]
       if {$afford >= $count} {
         set best_pin $pin
         set best_afford $count
@@ -151,7 +177,7 @@ if {$eco_reroute} {
       }
     }
   }
-  puts "hold: $inserted buffers at [dict size $plans] pins for [llength $hold_paths] endpoints"
+  puts "hold: $inserted buffers at [dict size $plans] pins for [llength $hold_paths] endpoints at FF and SS"
 } else {
   # Hold by threshold swaps
   # Every LVT or SLVT cell of a failing hold path's data path goes to the
@@ -164,7 +190,7 @@ if {$eco_reroute} {
   set hold_swapped 0
   for {set round 1} {$round <= 6} {incr round} {
     set round_swaps 0
-    set hold_paths [failing_paths min fast $hold_margin]
+    set hold_paths [concat [failing_paths min fast $hold_margin] [failing_paths min slow $hold_margin]]
     foreach path $hold_paths {
       foreach pin [lindex $path 2] {
         if {[get_property $pin direction] ne "output"} continue
@@ -183,7 +209,7 @@ if {$eco_reroute} {
       }
     }
     incr hold_swapped $round_swaps
-    puts "hold round $round: [llength $hold_paths] endpoints under $hold_margin ps, $round_swaps cells swapped to a slower flavour"
+    puts "hold round $round: [llength $hold_paths] endpoints under $hold_margin ps at FF or SS, $round_swaps cells swapped to a slower flavour"
     if {$round_swaps == 0} break
   }
   puts "hold: $hold_swapped cells swapped to a slower flavour"
