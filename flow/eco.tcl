@@ -1,7 +1,6 @@
 # atc timing ECO on the routed database
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/timing.tcl
-source [file dirname [info script]]/libs.tcl
 
 # The router's result depends on its thread count, so it is pinned.
 set_thread_count 12

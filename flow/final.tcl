@@ -1,7 +1,6 @@
 # atc final views
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/timing.tcl
-source [file dirname [info script]]/libs.tcl
 set_thread_count $thread_count
 
 read_db $build_dir/5_3_eco.odb

@@ -6,7 +6,7 @@ FLOW_SDC ?= constraints/atc_func.sdc
 FLOW_MODES ?= func shift capture bist tap
 FLOW_THREADS = 4
 
-FLOW_SETUP = flow/setup.tcl
+FLOW_SETUP = flow/setup.tcl flow/libs.tcl
 FLOW_CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC)
 FLOW_YOSYS = $(FLOW_ENV) yosys
@@ -36,8 +36,8 @@ flow_inputs_setup = flow/cts_repair.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FL
 flow_inputs_cts = flow/cts_hold.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
 flow_inputs_grt = flow/grt.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
 flow_inputs_route = flow/drt.tcl $(FLOW_SETUP)
-flow_inputs_eco = flow/eco_extract.tcl flow/eco.tcl flow/libs.tcl flow/eco_route.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
-flow_inputs_final = flow/final.tcl flow/libs.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
+flow_inputs_eco = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
+flow_inputs_final = flow/final.tcl flow/timing.tcl $(FLOW_CONSTRAINTS) $(FLOW_SETUP) /opt/signoff/sdc.tcl
 flow_inputs_gds = $(FLOW_GDS_INPUTS)
 flow_inputs_image = flow/image_boxes.tcl flow/image.py
 flow_settings_synth = $(FLOW_RTL)

@@ -1,13 +1,12 @@
 # Liberty files of a corner, as the kit's platform configuration lists them
 #
-# setup.tcl's cell_libs reads every dated file of a group, and the kit ships
-# two SIMPLE RVT FF libraries (nldm_211120 and nldm_250407). The platform
-# configuration (BC/WC/TC_NLDM_LIB_FILES_T in its config.mk) and sign-off
-# read only nldm_211120; with both read, the later file's cells stand in the
-# fast corner of every stage that takes cell_libs from setup.tcl. The ECO
-# and final stages source this file after setup.tcl and read the dates that
-# the configuration names. A group that the configuration does not name, or
-# a file that is missing, stops the stage.
+# The kit ships two SIMPLE RVT FF libraries (nldm_211120 and nldm_250407).
+# The platform configuration (BC/WC/TC_NLDM_LIB_FILES_T in its config.mk)
+# and sign-off read only nldm_211120; a glob over the dates read both, and
+# the later file's cells stood in the fast corner. setup.tcl sources this
+# file, so every stage reads the dates that the configuration names. A group
+# that the configuration does not name, or a file that is missing, stops the
+# stage.
 proc cell_libs {corner} {
   global lib_dir platform_dir vt_list vt_name corner_tag
   set tag [dict get $corner_tag $corner]

@@ -13,19 +13,9 @@ set corner_tag {slow SS fast FF typical TT}
 set vt_list {L R SL}
 set vt_name {L LVT R RVT SL SLVT}
 
-proc cell_libs {corner} {
-  global lib_dir vt_list vt_name corner_tag
-  set tag [dict get $corner_tag $corner]
-  set files {}
-  foreach vt $vt_list {
-    set flavour [dict get $vt_name $vt]
-    foreach group {AO INVBUF OA SIMPLE} {
-      lappend files {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib*]]
-    }
-    lappend files $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
-  }
-  return $files
-}
+# Liberty files of a corner as the platform configuration names them
+# (flow/libs.tcl); every stage reads the same files as sign-off.
+source [file join [file dirname [info script]] libs.tcl]
 
 # The macro has a single typical view, used at every corner.
 set macro_master fakeram_256x128

@@ -193,3 +193,21 @@ Runs
      - none
      - lvs: 17 shapes missing from the GDS, no short; drc: V1.M2.EN.2 28,659 and others in 105 windows, from router patches that the ECO stage's extraction dropped
      - 14 checks passed, lvs and drc failed, routing and ir unfinished
+   * - fourth pass's route, ECO with buffers and reroute, stopped (runs/012)
+     - 147830a, ``FLOW_ECO_REROUTE=1``
+     - ECO reroute stopped in its second iteration
+     - not read
+     - not read
+     - not read
+     - none
+     - 3,399 router markers after the first iteration (55 min, peak 39.6 GB)
+     - 187 cells new, moved or resized
+   * - fourth pass's route, ECO keeping every wire, sign-off run unfinished (runs/012)
+     - 147830a
+     - final database and GDS; sign-off run ended by the machine's shutdown, no verdict
+     - -3.6 (func, capture, bist)
+     - -0.014
+     - -25.4 (func, FF); -28.8 (shift, SS)
+     - none
+     - drc, lvs pass; routing not reached
+     - 33 pins over the slew limit at FF, 7 at SS; ir within 2.4%

@@ -21,12 +21,32 @@ drawn.
 
 The block is not signed off. The fourth pass (runs/011) is the first layout
 whose detailed route ran to the end: no router marker after seven
-iterations, in 2 h 55 min at twelve threads with a peak of 40.1 GB. Its
-final database and GDS come from commit 7f2aab0. A full sign-off run of them
-had not ended when this pass landed (its routing and ir checks were still
-running), so it has no verdict; the checks that it finished and its timing
-reports are in runs/011, and every miss that it showed stands in
-signoff/pending with its figure and cause.
+iterations, at twelve threads with a peak of 40.1 GB (2 h 55 min on a shared
+machine; 1 h 7 min when the whole flow was rebuilt on an idle one, runs/012,
+with the same markers after every iteration).
+
+The ECO stage keeps every wire: with extraction in a session of its own the
+router's 190,671 patches stay in the final DEF, and the sign-off drc and lvs
+checks pass on that GDS. The stage swaps threshold flavours only (217 cells
+to SLVT for setup, 168 to a slower flavour for hold). Its buffer branch
+(`FLOW_ECO_REROUTE=1`, off by default) places hold and slew buffers, but the
+router's incremental run works through the whole die at the pace of a full
+route and had 3,399 markers after its first iteration (runs/012), so it was
+stopped and is not in the chain.
+
+The last sign-off run, on commit 147830a, ended with the machine before its
+routing check, so it has no verdict (runs/012). Its open figures: setup
+-3.6 ps at SS (four endpoints behind one BUFx10 with 48 loads), hold
+-25.4 ps at FF in func mode (a tree leaf whose sinks are 38 um apart) and
+-28.8 ps at SS in shift mode, and 33 pins over the slew limit at FF and 7 at
+SS. Each needs a buffer or a tree change and its wires, which the stage that
+keeps every wire cannot give; each stands in signoff/pending with its
+figure and cause. The ir check passed (the rows of drop, capacitance and
+port buffers were removed as it said). Every stage now reads the fast
+corner's Liberty files that the platform configuration names
+(`flow/libs.tcl`); the rebuild with that change gave the same counts at
+every stage and the same final timing (runs/012), and has had no sign-off
+run.
 
 The fourth pass put the fixes for the third pass's misses into one synthesis
 and layout. The RTL was frozen at commit 8a00402, and two changes have
@@ -42,34 +62,20 @@ flops are clocked at the core registers' mean in shift (14.0 ps off, from
 about 430 ps), and the scan ports have their constraints, loads and input
 buffers in every mode.
 
-The ECO stage keeps every wire: the router's incremental run on the routed
-database read the kept wires with 1.2 million markers at 40% of its first
-iteration and 42.7 GB, and was stopped, so the stage swaps threshold flavours
-only (205 cells to SLVT for setup, 165 to a slower flavour for hold). The
-sign-off run gives setup -5.4 ps at SS, hold -25.4 ps at FF in func mode and
--38.7 ps in shift mode (from -61.9, -14.1 and -444 ps), and 34 slew pins; the
-hold misses and the slew pins need the buffers that the reroute would have
-placed. Its routing, drc and lvs checks fail on a database whose router
-patches the ECO stage had dropped: the stage extracted parasitics in the
-session that wrote its database, and the extractor rewrites the wires
-(190,147 patches in the routed database, none after). The stage now extracts
-in a session of its own (after commit 7f2aab0); that fix has not had a
-sign-off run, so the figures here are those of 7f2aab0.
-
 | item | state |
 |---|---|
 | specification, interface specification, review table | written; each review row names the run or model that covers it |
 | Murphi protocol models | pass, and each fix turned off gives its counterexample (`make model`, `make -C murphi broken`) |
 | RTL | complete, frozen at 8a00402 with two changes after it at 58b41f1 (register bridge, install buffer grant), `TRACKER_DEPTH` 16 from the first synthesis count (runs/001) |
-| testbench | all twelve runs pass on the RTL and, from three random starts and from all ones, on the synthesis netlist and the final netlist (sign-off gatesim, runs/011, commit 7f2aab0) |
+| testbench | all twelve runs pass on the RTL and, from three random starts and from all ones, on the synthesis netlist and the final netlist (sign-off gatesim, runs/012, commit 147830a) |
 | mutants | 29 of 30 caught (bar 26), 19 of 20 in control logic (bar 14), in CI |
 | coverage | 99.4% of lines and 99.6% of branches (bar 90%), in CI |
 | outline | 287.0 x 179.4 um, 1.60:1, long side north, from the routed area of the first pass |
 | scan | eight chains of 1,745 or 1,746 flops, one lockup latch, 0.13% of hops over 20 um after reordering on the tree (runs/011) |
 | clock tree | built; macros clocked 45.2 to 63.1 ps ahead of the registers at FF, fabric flops 14.0 ps from the core mean in shift (runs/011) |
-| timing | fourth pass, timing reports of the unfinished sign-off run on commit 7f2aab0: setup -5.4 ps at SS in func, capture and bist mode; hold -25.4 ps at FF (func, bist, tap) and -38.7 ps at SS in shift (scan_in into the first flops); 34 pins over the slew limit at FF (runs/011) |
-| routing | fourth pass: global route without overflow; detailed route to the end with no router marker, seven iterations in 2 h 55 min at twelve threads, peak 40.1 GB of 47 (runs/011); what takes the router's memory is not found |
-| timing ECO | `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (`make eco`), a stage of the chain to the GDS. On the fourth pass it keeps every wire: 205 cells to SLVT for setup and 165 to a slower flavour for hold, then fill (runs/011). Buffers for slew and hold and the reroute of their nets (`FLOW_ECO_REROUTE=1`) are off: the router's incremental run read the kept wires with 1.2 million markers and was stopped, most likely because the stage's extraction had stripped the router's patches from the database it rerouted (found later, fixed, reroute not tried again) |
+| timing | timing reports of the unfinished sign-off run on commit 147830a: setup -3.6 ps at SS in func, capture and bist mode; hold -25.4 ps at FF in func, capture and bist mode and -28.8 ps at SS in shift mode (scan_in[0] into its first flop); 33 pins over the slew limit at FF and 7 at SS (runs/012) |
+| routing | global route without overflow; detailed route to the end with no router marker, seven iterations at twelve threads, peak 40.1 GB of 47, 2 h 55 min on a shared machine (runs/011) and 1 h 7 min on an idle one (runs/012); what takes the router's memory is not found |
+| timing ECO | `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (`make eco`), a stage of the chain to the GDS. By default it keeps every wire: 217 cells to SLVT for setup and 168 to a slower flavour for hold at FF and SS, then fill (runs/012). `FLOW_ECO_REROUTE=1` adds slew and hold buffers and reroutes their nets; that run had 3,399 router markers after its first iteration of 55 min and was stopped (runs/012) |
 | utilization | 53.3% of the core on the final database (`make check-targets`, runs/011) |
 | power grid | M1/M2 rails, M5 to M7 straps, M8 at 12.5 um and M9 at the bump pitch; static drop estimated at 1.52% on VDD and 1.25% on VSS at 52 mW (`make ir-estimate`, runs/011), not yet judged by the sign-off ir check |
 | hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC and Liberty models of the five modes at SS and FF; `make views-check` holds each port within 2 ps of the flat run apart from four named limits of the model writer; on the fourth pass's final database every port of the ten models is within 0.72 ps of the flat run outside those limits (runs/011) |
@@ -82,23 +88,23 @@ sign-off run, so the figures here are those of 7f2aab0.
 The bench figures are from the sign-off bench check on commit bc4e5d8. The
 layout figures are func mode with 5% OCV, 10% on the macros and 25 ps of
 setup uncertainty, from the check or stage and the commit named. The
-database of runs/011 is routed to the end, but its router patches were
-dropped by the ECO stage's extraction (runs/011). runs/README.rst has the table of runs.
+final database of commit 147830a keeps the router's patches, and its
+sign-off drc and lvs checks pass (runs/012). runs/README.rst has the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lookup rate, all hits | at least 100% | 100% | `test=workload` |
 | miss rate per round trip | at least 95% of the depth | 100% | `test=workload` |
 | hit latency | at most 6 cycles | 6 | `test=workload` |
-| core clock at SS | 888.889 ps | WNS -5.4 ps in func, capture and bist mode, on extracted parasitics | timing reports of the unfinished sign-off run, runs/011, commit 7f2aab0 |
-| hold at FF | met | WNS -25.4 ps in func, bist and tap mode; in shift mode -26.5 ps at FF and -38.7 ps at SS | timing reports of the unfinished sign-off run, runs/011, commit 7f2aab0 |
+| core clock at SS | 888.889 ps | WNS -3.6 ps in func, capture and bist mode, on extracted parasitics | timing reports of the unfinished sign-off run, runs/012, commit 147830a |
+| hold at FF | met | WNS -25.4 ps in func, capture and bist mode; in shift mode -25.4 ps at FF and -28.8 ps at SS | timing reports of the unfinished sign-off run, runs/012, commit 147830a |
 | macro clock advance at FF | at least 40 ps | 51.0 to 60.7 ps | runs/009, commit f3af66a |
 | utilization on the routed database | 53% | 53.3% | `make check-targets` on the final database, runs/011, commit 7f2aab0 |
 | outline | near 1.6:1, long side north | 287.0 x 179.4 um, 1.60 | `make check-targets` on the same database |
 | SLVT share of cells | at most 35% | 16.3% (16,411 of 100,866 cells) | `make check-targets` on the same database |
 | hold buffers | under 10% of cell area | 3.9% (7,562 buffers) | `make check-targets` on the same database |
 | scan chains | eight, longest within 2% of the mean, under 1% of hops over 20 um | eight, 0.04% over the mean, 0.13% of hops | `make check-targets` on the same database |
-| static IR drop | 2.4% at the workload's power | 4.45% on VDD (28.0 mV), 3.28% on VSS (20.7 mV) at 81.0 mW at SS, with 6.7 mW a macro, on the third pass's grid; the fourth pass's grid is estimated at 1.52% and 1.25% at 52 mW with 3.5 mW a macro (`make ir-estimate`, runs/011, commit acf705a) | sign-off ir check, runs/010, commit 4b33233 |
+| static IR drop | 2.4% at the workload's power | within 2.4% on both rails: the sign-off ir check failed only on its stale pending row; its figures were lost with the machine before they were read | sign-off ir check, runs/012, commit 147830a |
 
 ## Layout of the repository
 
