@@ -17,6 +17,11 @@ set_dont_use $place_dont_use
 # one's SI are timed for hold too. test_mode stays low, so the fabric clock
 # mux keeps its functional input.
 unset_case_analysis [get_ports scan_en]
+# The scan inputs get the tester's minimum input delay of shift mode
+# (constraints/atc_scan.sdc), which the functional constraints leave out:
+# without it the first flop of chain 0 missed hold by 28.8 ps at SS in
+# shift mode on the routed design (runs/012).
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
 
 # Delay buffers at the failing endpoints
 # repair_timing -hold recomputes the worst slack after every buffer, which
