@@ -211,3 +211,30 @@ Runs
      - none
      - drc, lvs pass; routing not reached
      - 33 pins over the slew limit at FF, 7 at SS; ir within 2.4%
+   * - fanout limit of 32 at placement repair, global route (runs/013)
+     - 25ffaf1 with ``set_max_fanout 32`` in ``flow/place.tcl``
+     - global route
+     - -52.3
+     - -11.1
+     - -26.2 (func, FF)
+     - none
+     - not routed
+     - 1,416 fanout buffers on 605 nets; not taken
+   * - register leaves of 10 within 20 um, global route (runs/013)
+     - 25ffaf1 with ``-sink_clustering_size 10 -sink_clustering_max_diameter 20``
+     - global route
+     - -25.7
+     - -1.2
+     - -43.4 (func, FF)
+     - none
+     - not routed
+     - 7,827 hold buffers in the first round; not taken
+   * - fifth rebuild, route, ECO and final database (runs/013)
+     - 25ffaf1
+     - final database and GDS; full ``make signoff``: SIGNOFF FAIL, slack and electrical open, clocks, sdc and constrained failed only on stale pending rows
+     - -1.8 (func, capture, bist; sign-off and flow's final report)
+     - -0.006
+     - -28.9 (every mode, FF); -0.4 (func, SS); shift at SS +3.3
+     - none
+     - 0 router markers after five iterations, 1 h 14 min, peak 41.0 GB; drc, lvs, routing pass
+     - 878 mm of wire, 1,094,837 vias; 7 pins over the slew limit at SS, none at FF; drop 1.50% VDD, 1.25% VSS
