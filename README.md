@@ -81,7 +81,7 @@ buffers in every mode.
 | hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC and Liberty models of the five modes at SS and FF; `make views-check` holds each port within 2 ps of the flat run apart from four named limits of the model writer; on the final database of runs/013 every port of the ten models is within 0.72 ps of the flat run outside those limits, as in runs/011 |
 | test descriptions | STIL of the chains (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; on the final netlist of runs/013 the shift through all eight chains, the reset X check and the four BIST runs pass, and `make netsim-broken` rejects each damaged input; timed shift with SDF did not finish at either corner (runs/010) |
 | integration notes | `doc/integration.rst` and `doc/test.rst` |
-| CI | `make ci`: function checks beside the flow to global placement, early check (now on 12 cores) and floorplan and scan targets on the stitched global placement; 671 s (11 minutes) at the landing of commit 7701fc6, within the 20-minute aim |
+| CI | `make ci`: function checks beside the flow to global placement, early check (now on 12 cores) and floorplan and scan targets on the stitched global placement; 671 s (11 minutes) at the landing of commit 7701fc6, and 16 min 57 s for `make ci` on a fresh clone of commit 028b1dd with an empty HOME, both within the 20-minute aim |
 
 ## Targets and results
 
