@@ -68,6 +68,153 @@ proc register_mean {} {
   return [expr {$sum / $count}]
 }
 
+# Clock gate branches
+# The tree builder hangs every clock gate on a tree of its own (its tree
+# "for macros", 465 sinks here) and balances that tree against the
+# registers coarsely: the registers behind a gate arrived from 16 ps before
+# to 26 ps after the registers' mean at the fast corner on placement
+# parasitics, and the early ones launched into late leaves of the register
+# tree (the worst hold path at sign-off in runs/013, from slice 2's
+# translation gate). Each gate's registers are measured here, and a gate
+# whose registers' mean lies more than 8 ps early gets clock buffers in
+# front of its clock pin, one for each 10 ps and at most two a round. A
+# late gate is only reported: moving its clock pin up the tree put long
+# wires on the upper nets and made the late gates later (up to 48 ps).
+# Nothing here touches a macro's clock pin.
+set gate_tolerance 8.0
+set gate_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set unit [$block getDbUnitsPerMicron]
+proc fast_register_times {} {
+  global macro_master
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [list $macro_master]] core_clk] {
+    if {[dict exists $corners fast]} {
+      dict set times [string map {\\ {}} [sta::get_full_name $pin]] [sta::time_sta_ui [dict get $corners fast]]
+    }
+  }
+  return $times
+}
+
+# The registers below each gate, through the buffers of its own tree
+set gate_registers {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set driver_net [[$inst findITerm CLK] getNet]
+  if {$driver_net eq "NULL"} continue
+  set frontier [list [[$inst findITerm GCLK] getNet]]
+  set pins {}
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock]} continue
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        lappend frontier [[$load findITerm Y] getNet]
+        continue
+      }
+      lappend pins [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $pins]} {
+    dict set gate_registers [$inst getName] $pins
+  }
+}
+
+# The reference is the mean of the registers behind no gate, which no
+# gate buffer moves. Measured against the mean of all registers, each
+# round's delays raised the mean, and the gates chased it (runs/014).
+proc gate_offsets {} {
+  global gate_registers
+  set times [fast_register_times]
+  set gated {}
+  dict for {gate pins} $gate_registers {
+    foreach pin $pins { dict set gated $pin 1 }
+  }
+  set sum 0.0
+  set count 0
+  dict for {pin time} $times {
+    if {![dict exists $gated $pin]} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  set mean [expr {$sum / $count}]
+  set offsets {}
+  dict for {gate pins} $gate_registers {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+      if {[dict exists $times $pin]} {
+        set sum [expr {$sum + [dict get $times $pin]}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set offsets $gate [expr {$sum / $count - $mean}]
+    }
+  }
+  return $offsets
+}
+
+proc print_gate_spread {label offsets} {
+  set values [dict values $offsets]
+  set outside 0
+  foreach value $values {
+    if {abs($value) > $::gate_tolerance} { incr outside }
+  }
+  puts [format "clock gates %s: %d gates, registers' mean from %.1f to %.1f ps of the ungated registers' mean (fast), %d outside %.0f ps" \
+    $label [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $outside $::gate_tolerance]
+}
+
+estimate_parasitics -placement
+set gate_offsets [gate_offsets]
+print_gate_spread "as built" $gate_offsets
+set gate_buffers 0
+set gates_delayed {}
+for {set round 1} {$round <= 4} {incr round} {
+  set moved 0
+  dict for {gate offset} $gate_offsets {
+    if {$offset >= -$gate_tolerance} continue
+    set inst [$block findInst $gate]
+    set clock_iterm [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    set count [expr {min(2, int(ceil(-$offset / 10.0)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      incr gate_buffers
+      set buffer [odb::dbInst_create $block $gate_buffer clkgate_delay_$gate_buffers]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clkgate_delay_net_$gate_buffers]
+      $net setSigType CLOCK
+      set upstream [$clock_iterm getNet]
+      $clock_iterm disconnect
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $net
+      $clock_iterm connect $net
+    }
+    dict incr gates_delayed $gate $count
+    incr moved
+  }
+  global_connect
+  estimate_parasitics -placement
+  set gate_offsets [gate_offsets]
+  print_gate_spread "after round $round ($moved delayed)" $gate_offsets
+  if {!$moved} break
+}
+puts "clock gates: [dict size $gates_delayed] delayed with $gate_buffers buffers"
+foreach gate [lsort [dict keys $gates_delayed]] {
+  puts [format "clock gate delayed: %s, %d buffers, registers now %.1f ps from the mean" \
+    $gate [dict get $gates_delayed $gate] [dict get $gate_offsets $gate]]
+}
+dict for {gate offset} $gate_offsets {
+  if {$offset > $gate_tolerance} {
+    puts [format "clock gate late: %s, registers %.1f ps after the mean" $gate $offset]
+  }
+}
+
 # Tree nets of core_clk, from the port down through the tree's buffers
 set taps {}
 set frontier [list [[$block findBTerm core_clk] getNet]]
@@ -76,7 +223,8 @@ while {[llength $frontier]} {
   set frontier [lrange $frontier 1 end]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_macro_* [$inst getName]]} continue
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] ||
+        [string match clkbuf_macro_* [$inst getName]] || [string match clkgate_delay_* [$inst getName]]} continue
     set output [$inst findITerm Y]
     lappend taps [list [$inst getName] $output]
     lappend frontier [$output getNet]
@@ -265,15 +413,18 @@ set min_advance 40.0
 set register_mean [register_mean]
 set channel [open $report_file a]
 puts $channel [format "core_clk registers at the fast corner: mean latency %.1f ps" $register_mean]
+puts [format "core_clk registers at the fast corner: mean latency %.1f ps" $register_mean]
 set late_macros {}
 dict for {macro branch} $macro_branch {
   set latency [fast_arrival [get_pins $macro/clk]]
   set advance [expr {$register_mean - $latency}]
   puts $channel [format "macro %s latency %.1f ps, advance %.1f ps" $macro $latency $advance]
+  puts [format "macro %s latency %.1f ps, advance %.1f ps (fast)" $macro $latency $advance]
   if {$advance < $min_advance} {
     lappend late_macros $macro
   }
 }
+print_gate_spread "at the end of the tree stage" [gate_offsets]
 close $channel
 if {[dict size $macro_branch] != 9} {
   error "found [dict size $macro_branch] macros, expected 9"

@@ -23,47 +23,13 @@ unset_case_analysis [get_ports scan_en]
 # shift mode on the routed design (runs/012).
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
 
-# Delay buffers at the failing endpoints
-# repair_timing -hold recomputes the worst slack after every buffer, which
-# took minutes an endpoint here, and had not finished its first of some
-# 4,900 endpoints' pass after 30 minutes. Instead each round inserts
-# buffers right in front of every endpoint short of the margin at the fast
-# corner, one for each 12 ps missing and at most four, and then times the
-# whole design once. A D pin takes buffers only where its setup slack pays
-# for them at the slow corner, where a BUFx2 takes about 30 ps.
+# Delay buffers at the failing endpoints (hold_buffer_round in
+# flow/timing.tcl), on placement parasitics with a 15 ps margin
 set hold_margin 15.0
-set buffer_delay 12.0
-set slow_buffer_delay 30.0
-set buffer_cell BUFx2_ASAP7_75t_R
-set block [ord::get_db_block]
-set unit [$block getDbUnitsPerMicron]
-set inserted 0
 for {set round 1} {$round <= 10} {incr round} {
   estimate_parasitics -placement
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max $hold_margin] {
-    lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
-  }
-  set round_count 0
-  foreach endpoint $endpoints {
-    lassign $endpoint pin slack
-    if {[get_property $pin direction] ne "input"} continue
-    set count [expr {min(4, int(ceil(($hold_margin - $slack) / $buffer_delay)))}]
-    if {[get_property $pin lib_pin_name] ne "SI"} {
-      set setup_slack [get_property $pin slack_max]
-      set count [expr {min($count, int(($setup_slack - 20.0) / $slow_buffer_delay))}]
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] found x y
-    for {set index 0} {$index < $count} {incr index} {
-      incr inserted
-      insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
-        -buffer_name hold_$inserted -net_name hold_net_$inserted
-      incr round_count
-    }
-  }
-  puts "hold round $round: [llength $endpoints] endpoints under $hold_margin ps, $round_count buffers"
+  lassign [hold_buffer_round $hold_margin hold] endpoint_count round_count
+  puts "hold round $round: $endpoint_count endpoints under $hold_margin ps, $round_count buffers"
   if {$round_count == 0} break
 }
 set_case_analysis 0 [get_ports scan_en]

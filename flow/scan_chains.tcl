@@ -581,7 +581,21 @@ proc wire_scan_out {index net last buffer_master} {
     [$block findBTerm "scan_out\[$index\]"] connect $port_net
   }
   connect_input [$buffer findITerm A] $net
-  place_beside $buffer $last
+  place_at_port $buffer [$block findBTerm "scan_out\[$index\]"]
+}
+
+# A port buffer goes inside the core next to its pin, so that the wire from
+# the chain's last flop is the chain's own hop and the port sees the
+# buffer's pin; the legalizer then finds it a site.
+proc place_at_port {inst bterm} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pin [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xCenter]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yCenter]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }
 
 # Moves a synchronizer's first stage away from the end of its domain run,
