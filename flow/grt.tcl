@@ -59,16 +59,108 @@ report_stage $build_dir/5_1_grt_before_repair.rpt
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
 set hold_margin 15.0
-for {set round 1} {$round <= 3} {incr round} {
-  global_route -start_incremental
-  lassign [hold_buffer_round $hold_margin grt_hold 10.0 {estimate_parasitics -placement}] endpoint_count round_count
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  puts "grt hold round $round: $endpoint_count endpoints under $hold_margin ps, $round_count buffers"
-  if {$round_count == 0} break
+
+# Hold buffers on the short branch
+# An endpoint whose own setup slack cannot pay for its buffers is mended on
+# its shortest path instead: the path's pins are walked back from the
+# endpoint, and the buffers go in front of the first cell input whose setup
+# slack at SS, less 10 ps, pays for them all. At global route in this
+# flow's first trial these were the tracker's c1_page registers, fed from
+# the ats_cpl_page ports (minimum input delay 0 ps) through an AO21 whose
+# other input carries their long path: the D pin had 1 ps of setup slack,
+# the AO21's input from the port 226 ps. Planned and inserted as in
+# hold_buffer_round; returns the endpoints found short and the buffers.
+proc hold_branch_round {hold_margin prefix setup_reserve} {
+  set buffer_delay 12.0
+  set slow_buffer_delay 30.0
+  set buffer_cell BUFx2_ASAP7_75t_R
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  if {![info exists ::hold_buffer_count($prefix)]} {
+    set ::hold_buffer_count($prefix) 0
+  }
+  # Each path's pins are read before any slack query: a query can retime
+  # the design, which frees the path objects (a crash in the first trial).
+  set paths {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $hold_margin] {
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
+    }
+    lappend paths [list [get_property $path endpoint] [get_property $path slack] $pins]
+  }
+  set plan {}
+  set short 0
+  foreach item $paths {
+    lassign $item endpoint slack pins
+    set count [expr {min(4, int(ceil(($hold_margin - $slack) / $buffer_delay)))}]
+    if {$count <= 0} continue
+    incr short
+    set chosen ""
+    # Neither the endpoint nor the startpoint (a port, or a register's
+    # clock pin) takes buffers.
+    foreach pin [lrange [lreverse $pins] 1 end-1] {
+      if {[get_property $pin direction] ne "input"} continue
+      if {[get_property $pin slack_max] - $setup_reserve >= $count * $slow_buffer_delay} {
+        set chosen $pin
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts [format "hold %s: %s short by %.1f ps, no pin on its path pays for %d buffers" \
+        $prefix [get_property $endpoint full_name] [expr {$hold_margin - $slack}] $count]
+      continue
+    }
+    if {[dict exists $plan $chosen]} {
+      dict set plan $chosen [expr {max($count, [dict get $plan $chosen])}]
+    } else {
+      dict set plan $chosen $count
+    }
+    puts [format "hold %s: %s short by %.1f ps, %d buffers at %s" $prefix [get_property $endpoint full_name] \
+      [expr {$hold_margin - $slack}] $count [get_property $chosen full_name]]
+  }
+  estimate_parasitics -placement
+  set inserted 0
+  dict for {pin count} $plan {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      set number [incr ::hold_buffer_count($prefix)]
+      insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+        -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+        -buffer_name ${prefix}_$number -net_name ${prefix}_net_$number
+      incr inserted
+    }
+  }
+  return [list $short $inserted]
 }
-set_case_analysis 0 [get_ports scan_en]
+
+# Endpoint rounds, then short-branch rounds, each routed incrementally
+proc grt_hold_rounds {label hold_margin} {
+  unset_case_analysis [get_ports scan_en]
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    lassign [hold_buffer_round $hold_margin grt_hold 10.0 {estimate_parasitics -placement}] endpoint_count round_count
+    detailed_placement
+    global_route -end_incremental
+    puts "grt hold $label, endpoint round $round: $endpoint_count endpoints under $hold_margin ps, $round_count buffers"
+    if {$round_count == 0} break
+  }
+  for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    lassign [hold_branch_round $hold_margin grt_hold 10.0] short_count round_count
+    detailed_placement
+    global_route -end_incremental
+    puts "grt hold $label, branch round $round: $short_count endpoints short, $round_count buffers"
+    if {$round_count == 0} break
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -global_routing
+}
+grt_hold_rounds "before setup repair" $hold_margin
 
 # Setup on global route parasitics
 # Setup read +1.2 ps on placement parasitics after the hold stage, -31.6 ps
@@ -86,6 +178,11 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 600 -skip_
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
 puts "grt setup repair: [expr {[clock seconds] - $setup_started}] s"
+
+# Hold once more on the repaired design: the setup repair raises setup
+# slack where hold buffers could not be paid for, and its sizing changes
+# hold too.
+grt_hold_rounds "after setup repair" $hold_margin
 
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement: $message"
