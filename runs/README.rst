@@ -238,3 +238,30 @@ Runs
      - none
      - 0 router markers after five iterations, 1 h 14 min, peak 41.0 GB; drc, lvs, routing pass
      - 878 mm of wire, 1,094,837 vias; 7 pins over the slew limit at SS, none at FF; drop 1.50% VDD, 1.25% VSS
+   * - first form of the global-route repairs, global route (runs/014)
+     - 0ec99d9 with a 20 ps hold margin, on the tree of commit 25ffaf1
+     - global route
+     - +10.3
+     - 0
+     - -17.2 (func, FF)
+     - none
+     - not routed
+     - 6,726 hold buffers in its first round; not taken
+   * - clock gate branches and global-route repairs, global route (runs/014)
+     - 824acee
+     - global route
+     - +10.1
+     - 0
+     - +15.0 (func, FF)
+     - none
+     - not routed
+     - 54% utilization; 653 hold buffers at global route, 9,177 in the hold stage
+   * - clock gate branches and global-route repairs, route, ECO and final database (runs/014)
+     - 824acee
+     - final database and GDS; full ``make signoff``: SIGNOFF FAIL, 26 passed, slack failed on one hold endpoint in shift mode and, with electrical, on stale pending rows
+     - +4.7 (every mode, SS; sign-off and flow's final report)
+     - 0
+     - -11.4 (shift, FF, one endpoint); func +9.4 (FF); every other mode met
+     - none
+     - 0 router markers after seven iterations, 1 h 6 min, peak 40.2 GB; drc, lvs, routing pass
+     - 880 mm of wire, 1,106,564 vias; no slew over; drop 1.50% VDD, 1.24% VSS; utilization 53.7% (target missed)

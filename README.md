@@ -9,9 +9,9 @@ and descriptor rings over AHB-Lite. The block is one flat design on ASAP7 at
 1.125 GHz with nine `fakeram_256x128` macros, full scan, clock gating, an
 IEEE 1149.1 TAP and an at-speed March C- BIST of all nine macros.
 
-![final database of commit 25ffaf1](runs/layout_final.png)
+![final database of commit 824acee](runs/layout_final.png)
 
-The picture shows the final database of commit 25ffaf1 (runs/013,
+The picture shows the final database of commit 824acee (runs/014,
 `make build/flow/6_final.png`), routed to the end with no router marker:
 macros in blue at the south, clock buffers in magenta, hold buffers in cyan,
 other cells in green and the M8 and M9 straps across. Signal wires are not
@@ -20,33 +20,39 @@ drawn.
 ## Status
 
 The block is not signed off. The last full `make signoff`, on commit
-25ffaf1 from a rebuild of every stage (runs/013), ended in SIGNOFF FAIL with
-23 checks passed; slack and electrical are open under their pending rows,
-and clocks, sdc and constrained failed only because their pending rows
-(shift port skew, scan port loads and delays) had nothing left to fail under;
-those rows are removed. Routing, drc, lvs, ir, crossings, gatesim, equiv and
-the rest pass. The project's own checks passed on that final netlist (STIL
-and the chains, scan shift, reset X check, the four BIST runs through the
-TAP, the damaged-input runs, the targets), and `make views` built every view.
+824acee from the tree stage on (runs/014), ended in SIGNOFF FAIL with 26
+checks passed. One timing item misses: hold in shift mode at one endpoint,
+-11.4 ps at FF, -6.2 ps at TT and -2.1 ps at SS, from the register bridge's
+`acknowledge` into its synchronizer's first stage, a crossing that becomes a
+path of one clock when the test clock mux puts the fabric flops on
+`core_clk`. No stage of the flow times shift mode's clocking, so nothing
+repaired it; `signoff/pending` holds it with its cause. Everything else
+passes: setup +4.7 ps at SS, hold in every other mode at every corner, no
+slew over the limit, clocks, routing, drc, lvs, ir, crossings, gatesim,
+equiv and the rest. electrical and slack also failed on their stale pending
+rows (setup, slew), which are removed as the run said.
 
-Open, each in signoff/pending with its cause and attempts:
+The project's own checks passed on the final netlist of that run (STIL and
+the chains, scan shift, reset X check, the four BIST runs through the TAP,
+each damaged input of `make netsim-broken` failing as it must), but
+`make check-targets` misses one target: utilization is 53.7% of the core,
+over the 53.5% bound, since the hold stage put in 9,177 hold buffers
+(7,567 in runs/013).
 
-- setup -1.8 ps at SS in func, capture and bist mode: four endpoints at the
-  far end of a BUFx10 net with 48 loads, every cell already SLVT;
-- hold -28.9 ps at FF in every mode, -10.8 ps at TT, -0.4 ps at SS in func
-  mode: slice 2's translation registers, launched early from a clock gate
-  on the macro tree into registers behind a tree leaf whose sinks are 38 um
-  apart;
-- slew: 7 pins over 320 ps at SS in every mode (none at FF).
+The fixes of runs/014, each at a cause read on runs/013:
 
-Each needs new cells and wires (a fanout split, a tree change, buffers). The
-ECO stage keeps every wire (SLVT swaps for setup, slower flavours for hold),
-and its buffer branch's reroute went at the pace of a full route and did not
-converge (runs/012). Of the changes before the route judged at global route
-in runs/013, the fanout limit cost 21 ps of setup and smaller tree leaves
-cost 26 ps of hold, so neither was taken. The hold stage now times the scan
-inputs with shift mode's minimum delay, which removed the shift-mode hold
-miss at SS (-28.8 ps in runs/012).
+- the tree stage delays each clock gate whose registers arrive more than
+  8 ps before the ungated registers (97 gates, 167 buffers);
+- the global-route stage repairs on global-route parasitics: slew with a
+  15% margin, hold with a 15 ps margin set from the measured loss between
+  global route and extraction (at the endpoint, or on the short branch where
+  the endpoint's setup slack cannot pay), and setup with a 10 ps margin,
+  bounded in moves;
+- the `scan_out` buffers stand at their pins.
+
+Global route went from setup -31.6 ps and hold -17.1 ps (runs/013) to
+setup +10.1 ps and hold +15.0 ps, with no overflow, and the route reached
+zero markers in 1 h 6 min.
 
 The fourth pass put the fixes for the third pass's misses into one synthesis
 and layout. The RTL was frozen at commit 8a00402, and two changes have
@@ -67,45 +73,45 @@ buffers in every mode.
 | specification, interface specification, review table | written; each review row names the run or model that covers it |
 | Murphi protocol models | pass, and each fix turned off gives its counterexample (`make model`, `make -C murphi broken`) |
 | RTL | complete, frozen at 8a00402 with two changes after it at 58b41f1 (register bridge, install buffer grant), `TRACKER_DEPTH` 16 from the first synthesis count (runs/001) |
-| testbench | all twelve runs pass on the RTL and, from three random starts and from all ones, on the synthesis netlist and the final netlist (sign-off gatesim, runs/013, commit 25ffaf1) |
+| testbench | all twelve runs pass on the RTL and, from three random starts and from all ones, on the synthesis netlist and the final netlist (sign-off gatesim, runs/014, commit 824acee) |
 | mutants | 29 of 30 caught (bar 26), 19 of 20 in control logic (bar 14), in CI |
 | coverage | 99.4% of lines and 99.6% of branches (bar 90%), in CI |
 | outline | 287.0 x 179.4 um, 1.60:1, long side north, from the routed area of the first pass |
-| scan | eight chains of 1,745 or 1,746 flops, one lockup latch, 0.13% of hops over 20 um after reordering on the tree (runs/011) |
-| clock tree | built; macros clocked 45.2 to 63.1 ps ahead of the registers at FF, fabric flops 14.0 ps from the core mean in shift (runs/011; 14.0 ps again in runs/013, whose tree stage checked every macro at 40 ps or more ahead without printing the figures); port register skew 70.7 ps and clock skew 125.0 ps in the sign-off run of runs/013, whose clocks check fails only on a stale pending row |
-| timing | sign-off run of runs/013, commit 25ffaf1: setup -1.8 ps at SS in func, capture and bist mode; hold -28.9 ps at FF in every mode, -10.8 ps at TT, -0.4 ps at SS in func and capture mode, shift at SS +3.3 ps; 7 pins over the slew limit at SS, none at FF |
-| routing | global route without overflow; detailed route to the end with no router marker: seven iterations in runs/011 and runs/012 (1 h 7 min on an idle machine), five in runs/013 (1 h 14 min with other runs beside it, peak 41.0 GB of 47); sign-off routing, drc and lvs pass (runs/013); what takes the router's memory is not found |
-| timing ECO | `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (`make eco`), a stage of the chain to the GDS. By default it keeps every wire: 217 cells to SLVT for setup and 168 to a slower flavour for hold at FF and SS, then fill (runs/012; 269 and 184 cells in runs/013). `FLOW_ECO_REROUTE=1` adds slew and hold buffers and reroutes their nets; that run had 3,399 router markers after its first iteration of 55 min and was stopped (runs/012) |
-| utilization | 53.3% of the core on the final database (`make check-targets`, runs/013) |
-| power grid | M1/M2 rails, M5 to M7 straps, M8 at 12.5 um and M9 at the bump pitch; sign-off ir check: 1.50% on VDD and 1.25% on VSS at 52.3 mW, against 2.4% (runs/013) |
-| hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC and Liberty models of the five modes at SS and FF; `make views-check` holds each port within 2 ps of the flat run apart from four named limits of the model writer; on the final database of runs/013 every port of the ten models is within 0.72 ps of the flat run outside those limits, as in runs/011 |
-| test descriptions | STIL of the chains (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; on the final netlist of runs/013 the shift through all eight chains, the reset X check and the four BIST runs pass, and `make netsim-broken` rejects each damaged input; timed shift with SDF did not finish at either corner (runs/010) |
+| scan | eight chains of 1,745 or 1,746 flops, one lockup latch, 0.13% of hops over 20 um after reordering on the tree, the `scan_out` buffers at their pins (runs/014) |
+| clock tree | built; the tree stage delays clock gates whose registers arrive more than 8 ps before the ungated registers (97 gates, 167 buffers) and prints its checked figures: macros 48.4 to 70.7 ps ahead of the registers' mean at FF, fabric flops 8.3 ps from the core mean in shift (runs/014); clock skew 72.8 ps and port register skew 35.0 ps in the sign-off run of runs/014 (125.0 and 70.7 ps in runs/013) |
+| timing | sign-off run of runs/014, commit 824acee: setup +4.7 ps at SS, every mode met; hold met in func, capture, bist and tap at every corner, shift -11.4 ps at FF, -6.2 ps at TT, -2.1 ps at SS at one endpoint (open); no pin over the slew limit |
+| routing | global route without overflow; detailed route to the end with no router marker: seven iterations in runs/014 (1 h 6 min, peak 40.2 GB of 47), five in runs/013 (1 h 14 min, 41.0 GB); sign-off routing, drc and lvs pass (runs/014); what takes the router's memory is not found |
+| timing ECO | `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (`make eco`), a stage of the chain to the GDS. By default it keeps every wire: SLVT swaps for setup and slower flavours for hold at FF and SS, then fill (269 and 184 cells in runs/013; 5 and none in runs/014, where the global-route stage repairs). `FLOW_ECO_REROUTE=1` adds slew and hold buffers and reroutes their nets; that run had 3,399 router markers after its first iteration of 55 min and was stopped (runs/012) |
+| utilization | 53.7% of the core on the final database, over the target of 52.5% to 53.5% (`make check-targets`, runs/014; 53.3% in runs/013): the hold stage put 9,177 hold buffers in place of 7,567 |
+| power grid | M1/M2 rails, M5 to M7 straps, M8 at 12.5 um and M9 at the bump pitch; sign-off ir check: 1.50% on VDD and 1.24% on VSS at 52.8 mW, against 2.4% (runs/014) |
+| hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC and Liberty models of the five modes at SS and FF; `make views-check` holds each port within 2 ps of the flat run apart from four named limits of the model writer; on the final database of runs/013 every port of the ten models is within 0.72 ps of the flat run outside those limits, as in runs/011; on the database of runs/014 `make signoff` builds them, and their figures are not yet recorded |
+| test descriptions | STIL of the chains (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; on the final netlist of runs/014 the shift through all eight chains, the reset X check and the four BIST runs pass, and `make netsim-broken` rejects each damaged input; timed shift with SDF did not finish at either corner (runs/010) and was not run again |
 | integration notes | `doc/integration.rst` and `doc/test.rst` |
 | CI | `make ci`: function checks beside the flow to global placement, early check (now on 12 cores) and floorplan and scan targets on the stitched global placement; 671 s (11 minutes) at the landing of commit 7701fc6, and 16 min 57 s for `make ci` on a fresh clone of commit 028b1dd with an empty HOME, both within the 20-minute aim |
 
 ## Targets and results
 
 The bench and layout figures are from the full sign-off run on commit
-25ffaf1 (runs/013, SIGNOFF FAIL with slack and electrical open) unless
+824acee (runs/014, SIGNOFF FAIL with one hold endpoint in shift mode) unless
 another run is named. Timing is with 5% OCV, 10% on the macros and 25 ps of
 setup uncertainty. runs/README.rst has the table of runs, and
 runs/signoff.csv the run's recorded figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookup rate, all hits | at least 100% | 100% | `test=workload`, sign-off bench check, runs/013 |
-| miss rate per round trip | at least 95% of the depth | 100% | `test=workload`, sign-off bench check, runs/013 |
-| hit latency | at most 6 cycles | 6 | `test=workload`, sign-off bench check, runs/013 |
-| core clock at SS | 888.889 ps | WNS -1.8 ps in func, capture and bist mode (4 endpoints, TNS -6.0 ps), on extracted parasitics: missed | sign-off slack check, runs/013, commit 25ffaf1 |
-| hold at FF | met | WNS -28.9 ps in every mode: missed; -10.8 ps at TT; -0.4 ps at SS in func and capture mode; shift at SS +3.3 ps | sign-off slack check, runs/013, commit 25ffaf1 |
-| macro clock advance at FF | at least 40 ps | 51.0 to 60.7 ps | runs/009, commit f3af66a |
-| utilization on the routed database | 53% | 53.3% | `make check-targets` on the final database, runs/013, commit 25ffaf1 |
+| lookup rate, all hits | at least 100% | 100% | `test=workload`, sign-off bench check, runs/014 |
+| miss rate per round trip | at least 95% of the depth | 100% | `test=workload`, sign-off bench check, runs/014 |
+| hit latency | at most 6 cycles | 6 | `test=workload`, sign-off bench check, runs/014 |
+| core clock at SS | 888.889 ps | WNS +4.7 ps in every mode, on extracted parasitics: met | sign-off slack check, runs/014, commit 824acee |
+| hold at FF | met | met in func, capture, bist and tap at FF, TT and SS (func +9.4 ps at FF); shift -11.4 ps at FF, -6.2 ps at TT, -2.1 ps at SS at one endpoint: missed | sign-off slack check, runs/014, commit 824acee |
+| macro clock advance at FF | at least 40 ps | 48.4 to 70.7 ps | tree stage log, runs/014, commit 824acee |
+| utilization on the routed database | 52.5% to 53.5% | 53.7%: missed | `make check-targets` on the final database, runs/014, commit 824acee |
 | outline | near 1.6:1, long side north | 287.0 x 179.4 um, 1.60 | `make check-targets` on the same database |
-| SLVT share of cells | at most 35% | 16.3% (16,464 of 100,871 cells) | `make check-targets` on the same database |
-| hold buffers | under 10% of cell area | 3.9% (7,567 buffers) | `make check-targets` on the same database |
+| SLVT share of cells | at most 35% | 15.7% (16,207 of 103,334 cells) | `make check-targets` on the same database |
+| hold buffers | under 10% of cell area | 4.7% (9,177 buffers) | `make check-targets` on the same database |
 | scan chains | eight, longest within 2% of the mean, under 1% of hops over 20 um | eight, 0.04% over the mean, 0.13% of hops | `make check-targets` on the same database |
-| static IR drop | 2.4% at the workload's power | 1.50% on VDD, 1.25% on VSS at 52.3 mW | sign-off ir check, runs/013, commit 25ffaf1 |
-| slew | at most 320 ps | 7 pins over at SS (worst 341.3 ps), none at FF: missed | sign-off electrical check, runs/013, commit 25ffaf1 |
+| static IR drop | 2.4% at the workload's power | 1.50% on VDD, 1.24% on VSS at 52.8 mW | sign-off ir check, runs/014, commit 824acee |
+| slew | at most 320 ps | none over (worst 282.7 ps at SS) | sign-off electrical check, runs/014, commit 824acee |
 
 ## Layout of the repository
 
