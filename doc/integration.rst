@@ -503,8 +503,8 @@ third pass's database they were the following.
      - the arcs model the buffer against its load, not the wire to the pin
        (on the database of runs/013 the ``scan_out`` buffers sat beside the
        last flop of each chain, up to 75 um from their pins; from runs/014
-       on they stand 1.3 to 1.5 um from their pins, and the check has not
-       yet been run on such a database)
+       on they stand 1.3 to 1.5 um from their pins, and on that database
+       the largest difference of ``scan_out`` setup is 1.18 ps)
    * - ``ahb_hwdata`` setup in shift
      - no arc
      - ``scan_en`` holds the clock gate open, and no clock edge passes it

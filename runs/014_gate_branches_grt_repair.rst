@@ -325,8 +325,14 @@ Not run or not done
   copies were made. The specification's timing section says nothing new.
 - No hold round times shift mode's clocking (``test_mode`` high), which
   left the one hold miss of the sign-off run.
-- The hand-off views were built by the same ``make signoff``; their check
-  is not quoted here.
+- ``make views`` in the same ``make signoff`` ran its check, which failed in
+  each of the ten models on one item "missing or over 2.0 ps", beside the
+  note "the model_limits row on setup of scan_out* matches no difference":
+  with the buffers at their pins, the largest difference of any port from
+  the flat run is 1.18 ps (``scan_out[0]`` setup; 89.4 ps in runs/013). The
+  failing item was not looked into further, and ``make signoff`` ended in
+  error on it.
+- Timed shift with SDF was not run.
 - Late clock gates (up to 21.6 ps after the ungated mean when the gates are
   balanced, 37.5 ps at the end of the tree stage) were left to the hold
   stage.

@@ -84,10 +84,10 @@ buffers in every mode.
 | timing ECO | `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (`make eco`), a stage of the chain to the GDS. By default it keeps every wire: SLVT swaps for setup and slower flavours for hold at FF and SS, then fill (269 and 184 cells in runs/013; 5 and none in runs/014, where the global-route stage repairs). `FLOW_ECO_REROUTE=1` adds slew and hold buffers and reroutes their nets; that run had 3,399 router markers after its first iteration of 55 min and was stopped (runs/012) |
 | utilization | 53.7% of the core on the final database, over the target of 52.5% to 53.5% (`make check-targets`, runs/014; 53.3% in runs/013): the hold stage put 9,177 hold buffers in place of 7,567 |
 | power grid | M1/M2 rails, M5 to M7 straps, M8 at 12.5 um and M9 at the bump pitch; sign-off ir check: 1.50% on VDD and 1.24% on VSS at 52.8 mW, against 2.4% (runs/014) |
-| hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC and Liberty models of the five modes at SS and FF; `make views-check` holds each port within 2 ps of the flat run apart from four named limits of the model writer; on the final database of runs/013 every port of the ten models is within 0.72 ps of the flat run outside those limits, as in runs/011; on the database of runs/014 `make signoff` builds them, and their figures are not yet recorded |
+| hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC and Liberty models of the five modes at SS and FF; `make views-check` holds each port within 2 ps of the flat run apart from four named limits of the model writer; on the final database of runs/013 every port of the ten models is within 0.72 ps of the flat run outside those limits, as in runs/011; on the database of runs/014 (`make signoff`) `make views-check` fails in each of the ten models on one item "missing or over 2.0 ps", beside its note that the `scan_out` model-limit row now matches no difference (the buffers stand at their pins); the largest difference of any port is 1.18 ps (`scan_out[0]` setup); the failing item was not looked into further |
 | test descriptions | STIL of the chains (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; on the final netlist of runs/014 the shift through all eight chains, the reset X check and the four BIST runs pass, and `make netsim-broken` rejects each damaged input; timed shift with SDF did not finish at either corner (runs/010) and was not run again |
 | integration notes | `doc/integration.rst` and `doc/test.rst` |
-| CI | `make ci`: function checks beside the flow to global placement, early check (now on 12 cores) and floorplan and scan targets on the stitched global placement; 671 s (11 minutes) at the landing of commit 7701fc6, and 16 min 57 s for `make ci` on a fresh clone of commit 028b1dd with an empty HOME, both within the 20-minute aim |
+| CI | `make ci`: function checks beside the flow to global placement, early check (now on 12 cores) and floorplan and scan targets on the stitched global placement; 13 min 25 s for `make ci` on a fresh clone of commit 0d7279d with an empty HOME, within the 20-minute aim |
 
 ## Targets and results
 
