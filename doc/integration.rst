@@ -482,9 +482,10 @@ The models hold these limits, and the chip's timing has to allow for them.
 ``make views-check`` holds each model against the flat timing of the final
 database, port by port, within 2 ps, and fails if any one of the ten fails.
 ``make views-check-damaged`` confirms that the check rejects a model with one
-arc changed. Four groups of port checks cannot come within 2 ps for reasons of
-the model writer, and the check reports them as open rather than passed. On the
-third pass's database they were the following.
+arc changed. Three groups of port checks cannot come within 2 ps for reasons
+of the model writer, and the check reports them as open rather than passed
+(``scripts/views/model_limits``). On the third pass's database they were the
+following.
 
 .. list-table:: Model limits against the flat run
    :header-rows: 1
@@ -498,20 +499,23 @@ third pass's database they were the following.
    * - reset recovery, every mode
      - 848.7 ps (shift, SS)
      - the bound ignores clock latency, the model's recovery arcs include it
-   * - ``scan_out`` setup, every mode
-     - 89.4 ps (FF)
-     - the arcs model the buffer against its load, not the wire to the pin
-       (on the database of runs/013 the ``scan_out`` buffers sat beside the
-       last flop of each chain, up to 75 um from their pins; from runs/014
-       on they stand 1.3 to 1.5 um from their pins, and on that database
-       the largest difference of ``scan_out`` setup is 1.18 ps)
    * - ``ahb_hwdata`` setup in shift
      - no arc
      - ``scan_en`` holds the clock gate open, and no clock edge passes it
 
+``scan_out`` setup was a fourth group up to runs/013 (89.4 ps at FF), when
+the ``scan_out`` buffers sat beside the last flop of each chain, up to 75 um
+from their pins, and the arcs modelled the buffer against its load but not the
+wire to the pin. From runs/014 on the buffers stand 1.3 to 1.5 um from their
+pins, and its row is gone from the limits, since the check fails a limit row
+that matches no difference. ``make views-check`` on the final database of
+runs/014 (commit 824acee) with the three rows: every model OPEN, every port
+within 1.18 ps of the flat run outside them (``scan_out[0]`` setup at FF).
+
 Every other port was within 1.2 ps. The models carry no derates, so the top's
 own derates have to cover them (the same ports move by up to 60.7 ps at SS
-and 38.3 ps at FF with the block's 5% derates).
+and 38.3 ps at FF with the block's 5% derates; 63.6 ps and 39.3 ps on the
+final database of runs/014).
 
 Port budgets
 ~~~~~~~~~~~~

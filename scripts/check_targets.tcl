@@ -49,9 +49,11 @@ judge power_layers "straps of every supply on M8 and M9" {power_layers}
 
 # Cells by threshold and hold buffers
 # Cells are the standard cells with logic: fill, decap and taps are left
-# out, tie cells are counted. Hold buffers are the cells that repair_timing
-# -hold inserts, which it names hold1, hold2 and so on. Hold buffers added
-# by hand must carry the same prefix.
+# out, tie cells are counted. Hold buffers are the cells that the flow's
+# hold rounds insert: hold_N in the hold stage, grt_hold_N at global route
+# and eco_hold_N in the ECO stage (repair_timing -hold would name them
+# holdN). Until runs/015 the count took only the hold stage's, which left out
+# the global-route stage's 653 buffers of runs/014.
 set cell_count 0
 set slvt_count 0
 set cell_area 0.0
@@ -66,7 +68,7 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt_count
   }
-  if {[string match hold* [$inst getName]]} {
+  if {[regexp {^(grt_|eco_)?hold_?[0-9]+$} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }
