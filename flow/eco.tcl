@@ -183,10 +183,21 @@ if {$eco_reroute} {
   # next slower flavour (SLVT to LVT, LVT to RVT) when the setup slack at the
   # slow corner on its output stays above the reserve. Flops, latches and
   # clock gates keep theirs. The flavours share one layout.
+  # The rounds judge shift clocking too: test_mode's case value and the
+  # cut of the test clock mux's test input are released as in the global
+  # route stage's shift_clocking (flow/grt.tcl), so the core registers'
+  # paths into the fabric flops are timed on core_clk as in shift.
   set hold_margin 5.0
   set setup_reserve 20.0
   set slower {SL L L R}
   set hold_swapped 0
+  set test_mode_pins [get_pins *test_mode*/QN]
+  set test_clock_mux [get_cells *fab_clock_mux.u_mux]
+  if {[llength $test_clock_mux] != 1 || [llength $test_mode_pins] == 0} {
+    error "eco: [llength $test_clock_mux] test clock muxes, [llength $test_mode_pins] test_mode outputs"
+  }
+  unset_case_analysis $test_mode_pins
+  unset_disable_timing -from B1 -to Y $test_clock_mux
   for {set round 1} {$round <= 6} {incr round} {
     set round_swaps 0
     set hold_paths [concat [failing_paths min fast $hold_margin] [failing_paths min slow $hold_margin]]
@@ -211,6 +222,8 @@ if {$eco_reroute} {
     puts "hold round $round: [llength $hold_paths] endpoints under $hold_margin ps at FF or SS, $round_swaps cells swapped to a slower flavour"
     if {$round_swaps == 0} break
   }
+  set_case_analysis 1 $test_mode_pins
+  set_disable_timing -from B1 -to Y $test_clock_mux
   puts "hold: $hold_swapped cells swapped to a slower flavour"
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }

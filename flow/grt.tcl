@@ -136,8 +136,39 @@ proc hold_branch_round {hold_margin prefix setup_reserve} {
   return [list $short $inserted]
 }
 
-# Endpoint rounds, then short-branch rounds, each routed incrementally
-proc grt_hold_rounds {label hold_margin} {
+# Shift clocking
+# In shift and TAP access test_mode is high and the test clock mux puts the
+# fabric flops on core_clk, so a crossing from a core register into the
+# fabric becomes a path of one clock. The functional constraints hold
+# test_mode low and cut the mux's test input, which leaves these paths
+# untimed for hold: the sign-off run of runs/014 failed hold in shift mode
+# at one of them (u_reg_bridge.acknowledge to its synchronizer's first
+# stage, -11.4 ps at FF), and no flow round had seen it. With the case
+# value on test_mode and the cut both released, both clocks reach the
+# fabric flops, so a round judges func and shift clocking together. Setup
+# is not repaired in this state: there core_clk would also time the
+# fabric's own paths at 888.9 ps.
+proc shift_clocking {on} {
+  set mux [get_cells *fab_clock_mux.u_mux]
+  set test_mode [get_pins *test_mode*/QN]
+  if {[llength $mux] != 1 || [llength $test_mode] == 0} {
+    error "shift_clocking: [llength $mux] test clock muxes, [llength $test_mode] test_mode outputs"
+  }
+  if {$on} {
+    unset_case_analysis $test_mode
+    unset_disable_timing -from B1 -to Y $mux
+  } else {
+    set_case_analysis 1 $test_mode
+    set_disable_timing -from B1 -to Y $mux
+  }
+}
+
+# Endpoint rounds, then short-branch rounds, each routed incrementally.
+# With SHIFT set, the rounds run under shift_clocking.
+proc grt_hold_rounds {label hold_margin {shift 0}} {
+  if {$shift} {
+    shift_clocking 1
+  }
   unset_case_analysis [get_ports scan_en]
   for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -global_routing
@@ -158,9 +189,13 @@ proc grt_hold_rounds {label hold_margin} {
     if {$round_count == 0} break
   }
   set_case_analysis 0 [get_ports scan_en]
+  if {$shift} {
+    shift_clocking 0
+  }
   estimate_parasitics -global_routing
 }
 grt_hold_rounds "before setup repair" $hold_margin
+grt_hold_rounds "before setup repair, shift clocking" $hold_margin 1
 
 # Setup on global route parasitics
 # Setup read +1.2 ps on placement parasitics after the hold stage, -31.6 ps
@@ -183,6 +218,7 @@ puts "grt setup repair: [expr {[clock seconds] - $setup_started}] s"
 # slack where hold buffers could not be paid for, and its sizing changes
 # hold too.
 grt_hold_rounds "after setup repair" $hold_margin
+grt_hold_rounds "after setup repair, shift clocking" $hold_margin 1
 
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement: $message"
