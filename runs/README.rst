@@ -265,3 +265,21 @@ Runs
      - none
      - 0 router markers after seven iterations, 1 h 6 min, peak 40.2 GB; drc, lvs, routing pass
      - 880 mm of wire, 1,106,564 vias; no slew over; drop 1.50% VDD, 1.24% VSS; utilization 53.7% (target missed)
+   * - shift clocking in the hold rounds, hold cells on the scan inputs, global route (runs/015)
+     - 739ab90
+     - global route
+     - +10.5
+     - 0
+     - +15.0 (func, FF)
+     - none
+     - not routed
+     - 53.3% utilization; 6,456 hold-stage cells (4,042 HB1xp67 to HB4xp67)
+   * - shift clocking in the hold rounds, route, ECO and final database (runs/015)
+     - 739ab90 (flow), f77b9e0 (sign-off)
+     - final database and GDS; full ``make signoff``: SIGNOFF PASS, 28 passed, none open
+     - +5.0 (func and capture, SS; sign-off and flow's final report)
+     - 0
+     - +6.7 (FF, every mode met)
+     - none
+     - 0 router markers after seven iterations, 1 h 17 min, peak 41.4 GB; drc, lvs, routing pass
+     - 878 mm of wire, 1,093,723 vias; worst slew 318.1 ps; drop 1.49% VDD, 1.24% VSS; utilization 53.3%

@@ -9,9 +9,9 @@ and descriptor rings over AHB-Lite. The block is one flat design on ASAP7 at
 1.125 GHz with nine `fakeram_256x128` macros, full scan, clock gating, an
 IEEE 1149.1 TAP and an at-speed March C- BIST of all nine macros.
 
-![final database of commit 824acee](runs/layout_final.png)
+![final database of commit 739ab90](runs/layout_final.png)
 
-The picture shows the final database of commit 824acee (runs/014,
+The picture shows the final database of commit 739ab90 (runs/015,
 `make build/flow/6_final.png`), routed to the end with no router marker:
 macros in blue at the south, clock buffers in magenta, hold buffers in cyan,
 other cells in green and the M8 and M9 straps across. Signal wires are not
@@ -19,27 +19,35 @@ drawn.
 
 ## Status
 
-The block is not signed off. The last full `make signoff`, on commit
-824acee from the tree stage on (runs/014), ended in SIGNOFF FAIL with 26
-checks passed. One timing item misses: hold in shift mode at one endpoint,
--11.4 ps at FF, -6.2 ps at TT and -2.1 ps at SS, from the register bridge's
-`acknowledge` into its synchronizer's first stage, a crossing that becomes a
-path of one clock when the test clock mux puts the fabric flops on
-`core_clk`. No stage of the flow times shift mode's clocking, so nothing
-repaired it; `signoff/pending` holds it with its cause. Everything else
-passes: setup +4.7 ps at SS, hold in every other mode at every corner, no
-slew over the limit, clocks, routing, drc, lvs, ir, crossings, gatesim,
-equiv and the rest. electrical and slack also failed on their stale pending
-rows (setup, slew), which are removed as the run said.
+The block is signed off: `make signoff` on a clean checkout of commit
+f77b9e0 (runs/015, database of the flow of 739ab90) gave SIGNOFF PASS with
+28 checks passed and none open (`signoff/pending` is empty). Setup is
++5.0 ps at SS, hold is met in every mode and corner (+6.7 ps at FF), no pin
+is over the slew limit (worst 318.1 ps at SS against 320 ps), and clocks,
+routing, drc, lvs, ir, crossings, gatesim, equiv and the rest pass. The
+project's own checks passed on the same database: STIL and the chains, scan
+shift, the reset X check, the four BIST runs through the TAP, each damaged
+input of `make netsim-broken` failing as it must, every target of
+`make check-targets` (utilization 53.3%), and `make views-check` OPEN in all
+ten models within 1.19 ps outside the three model-writer limits.
 
-The project's own checks passed on the final netlist of that run (STIL and
-the chains, scan shift, reset X check, the four BIST runs through the TAP,
-each damaged input of `make netsim-broken` failing as it must), but
-`make check-targets` misses one target: utilization is 53.7% of the core,
-over the 53.5% bound, since the hold stage put in 9,177 hold buffers
-(7,567 in runs/013).
+Release 1.0 is not made: `signoff run --release` has not run on this
+commit, and the release notes and the timed SDF shift are not done.
 
-The fixes of runs/014, each at a cause read on runs/013:
+The fixes of runs/015, each at a cause read on runs/014:
+
+- the global-route stage's hold rounds, and the ECO stage's hold swaps,
+  also time shift clocking (`test_mode`'s case value and the test clock
+  mux's cut released), which mended the shift-mode hold miss of runs/014
+  (-11.4 ps at FF);
+- the hold stage gives each short scan input one kit hold cell (HB1xp67
+  to HB4xp67) sized to its shortfall before the BUFx2 rounds: hold-stage
+  cells from 9,177 BUFx2 (669 um2) to 6,456 cells (about 477 um2), and
+  utilization from 53.7% to 53.3%;
+- the `scan_out` model-limit row is removed from the views check, since
+  the buffers stand at their pins.
+
+The fixes of runs/014 (still in the flow), each at a cause read on runs/013:
 
 - the tree stage delays each clock gate whose registers arrive more than
   8 ps before the ungated registers (97 gates, 167 buffers);
@@ -73,45 +81,45 @@ buffers in every mode.
 | specification, interface specification, review table | written; each review row names the run or model that covers it |
 | Murphi protocol models | pass, and each fix turned off gives its counterexample (`make model`, `make -C murphi broken`) |
 | RTL | complete, frozen at 8a00402 with two changes after it at 58b41f1 (register bridge, install buffer grant), `TRACKER_DEPTH` 16 from the first synthesis count (runs/001) |
-| testbench | all twelve runs pass on the RTL and, from three random starts and from all ones, on the synthesis netlist and the final netlist (sign-off gatesim, runs/014, commit 824acee) |
+| testbench | all twelve runs pass on the RTL and, from three random starts and from all ones, on the synthesis netlist and the final netlist (sign-off gatesim, runs/015, commit f77b9e0) |
 | mutants | 29 of 30 caught (bar 26), 19 of 20 in control logic (bar 14), in CI |
 | coverage | 99.4% of lines and 99.6% of branches (bar 90%), in CI |
 | outline | 287.0 x 179.4 um, 1.60:1, long side north, from the routed area of the first pass |
 | scan | eight chains of 1,745 or 1,746 flops, one lockup latch, 0.13% of hops over 20 um after reordering on the tree, the `scan_out` buffers at their pins (runs/014) |
-| clock tree | built; the tree stage delays clock gates whose registers arrive more than 8 ps before the ungated registers (97 gates, 167 buffers) and prints its checked figures: macros 48.4 to 70.7 ps ahead of the registers' mean at FF, fabric flops 8.3 ps from the core mean in shift (runs/014); clock skew 72.8 ps and port register skew 35.0 ps in the sign-off run of runs/014 (125.0 and 70.7 ps in runs/013) |
-| timing | sign-off run of runs/014, commit 824acee: setup +4.7 ps at SS, every mode met; hold met in func, capture, bist and tap at every corner, shift -11.4 ps at FF, -6.2 ps at TT, -2.1 ps at SS at one endpoint (open); no pin over the slew limit |
-| routing | global route without overflow; detailed route to the end with no router marker: seven iterations in runs/014 (1 h 6 min, peak 40.2 GB of 47), five in runs/013 (1 h 14 min, 41.0 GB); sign-off routing, drc and lvs pass (runs/014); what takes the router's memory is not found |
-| timing ECO | `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (`make eco`), a stage of the chain to the GDS. By default it keeps every wire: SLVT swaps for setup and slower flavours for hold at FF and SS, then fill (269 and 184 cells in runs/013; 5 and none in runs/014, where the global-route stage repairs). `FLOW_ECO_REROUTE=1` adds slew and hold buffers and reroutes their nets; that run had 3,399 router markers after its first iteration of 55 min and was stopped (runs/012) |
-| utilization | 53.7% of the core on the final database, over the target of 52.5% to 53.5% (`make check-targets`, runs/014; 53.3% in runs/013): the hold stage put 9,177 hold buffers in place of 7,567 |
-| power grid | M1/M2 rails, M5 to M7 straps, M8 at 12.5 um and M9 at the bump pitch; sign-off ir check: 1.50% on VDD and 1.24% on VSS at 52.8 mW, against 2.4% (runs/014) |
-| hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC and Liberty models of the five modes at SS and FF; `make views-check` holds each port within 2 ps of the flat run apart from four named limits of the model writer; on the final database of runs/013 every port of the ten models is within 0.72 ps of the flat run outside those limits, as in runs/011; on the database of runs/014 (`make signoff`) `make views-check` fails in each of the ten models on one item "missing or over 2.0 ps", beside its note that the `scan_out` model-limit row now matches no difference (the buffers stand at their pins); the largest difference of any port is 1.18 ps (`scan_out[0]` setup); the failing item was not looked into further |
-| test descriptions | STIL of the chains (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; on the final netlist of runs/014 the shift through all eight chains, the reset X check and the four BIST runs pass, and `make netsim-broken` rejects each damaged input; timed shift with SDF did not finish at either corner (runs/010) and was not run again |
+| clock tree | built; the tree stage delays clock gates whose registers arrive more than 8 ps before the ungated registers (97 gates, 167 buffers) and prints its checked figures: macros 48.4 to 70.7 ps ahead of the registers' mean at FF, fabric flops 8.3 ps from the core mean in shift (runs/014); the tree stage did not run again for runs/015; clock skew 72.7 ps and port register skew 34.2 ps in the sign-off run of runs/015 (72.8 and 35.0 ps in runs/014) |
+| timing | sign-off run of runs/015, commit f77b9e0: setup +5.0 ps at SS, hold met in every mode and corner (+6.7 ps at FF, +15.7 ps at TT, +20.2 ps at SS), no pin over the slew limit (worst 318.1 ps at SS) |
+| routing | global route without overflow; detailed route to the end with no router marker: seven iterations in runs/015 (1 h 17 min, peak 41.4 GB of 47) and in runs/014 (1 h 6 min, 40.2 GB); sign-off routing, drc and lvs pass (runs/015); what takes the router's memory is not found |
+| timing ECO | `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (`make eco`), a stage of the chain to the GDS. By default it keeps every wire: SLVT swaps for setup and slower flavours for hold at FF and SS, then fill (269 and 184 cells in runs/013; 5 and none in runs/014 and none in runs/015, where the global-route stage repairs; its hold swaps also time shift clocking from runs/015). `FLOW_ECO_REROUTE=1` adds slew and hold buffers and reroutes their nets; that run had 3,399 router markers after its first iteration of 55 min and was stopped (runs/012) |
+| utilization | 53.3% of the core on the final database, within the target of 52.5% to 53.5% (`make check-targets`, runs/015; 53.7% in runs/014) |
+| power grid | M1/M2 rails, M5 to M7 straps, M8 at 12.5 um and M9 at the bump pitch; sign-off ir check: 1.49% on VDD and 1.24% on VSS at 52.8 mW, against 2.4% (runs/015) |
+| hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC and Liberty models of the five modes at SS and FF; `make views-check` holds each port within 2 ps of the flat run apart from three named limits of the model writer (output hold, reset recovery, `ahb_hwdata` setup in shift); on the final database of runs/015 all ten models are OPEN, every port within 1.19 ps outside those limits |
+| test descriptions | STIL of the chains (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; on the final netlist of runs/015 the shift through all eight chains, the reset X check and the four BIST runs pass, and `make netsim-broken` rejects each damaged input; timed shift with SDF did not finish at either corner (runs/010) and was not run again |
 | integration notes | `doc/integration.rst` and `doc/test.rst` |
 | CI | `make ci`: function checks beside the flow to global placement, early check (now on 12 cores) and floorplan and scan targets on the stitched global placement; 13 min 25 s for `make ci` on a fresh clone of commit 0d7279d with an empty HOME, within the 20-minute aim |
 
 ## Targets and results
 
 The bench and layout figures are from the full sign-off run on commit
-824acee (runs/014, SIGNOFF FAIL with one hold endpoint in shift mode) unless
+f77b9e0 (runs/015, SIGNOFF PASS; layout from the flow of 739ab90) unless
 another run is named. Timing is with 5% OCV, 10% on the macros and 25 ps of
 setup uncertainty. runs/README.rst has the table of runs, and
 runs/signoff.csv the run's recorded figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookup rate, all hits | at least 100% | 100% | `test=workload`, sign-off bench check, runs/014 |
-| miss rate per round trip | at least 95% of the depth | 100% | `test=workload`, sign-off bench check, runs/014 |
-| hit latency | at most 6 cycles | 6 | `test=workload`, sign-off bench check, runs/014 |
-| core clock at SS | 888.889 ps | WNS +4.7 ps in every mode, on extracted parasitics: met | sign-off slack check, runs/014, commit 824acee |
-| hold at FF | met | met in func, capture, bist and tap at FF, TT and SS (func +9.4 ps at FF); shift -11.4 ps at FF, -6.2 ps at TT, -2.1 ps at SS at one endpoint: missed | sign-off slack check, runs/014, commit 824acee |
-| macro clock advance at FF | at least 40 ps | 48.4 to 70.7 ps | tree stage log, runs/014, commit 824acee |
-| utilization on the routed database | 52.5% to 53.5% | 53.7%: missed | `make check-targets` on the final database, runs/014, commit 824acee |
+| lookup rate, all hits | at least 100% | 100% | `test=workload`, sign-off bench check, runs/015 |
+| miss rate per round trip | at least 95% of the depth | 100% | `test=workload`, sign-off bench check, runs/015 |
+| hit latency | at most 6 cycles | 6 | `test=workload`, sign-off bench check, runs/015 |
+| core clock at SS | 888.889 ps | WNS +5.0 ps (func and capture; every mode met), on extracted parasitics: met | sign-off slack check, runs/015, commit f77b9e0 |
+| hold at FF | met | met in every mode at FF, TT and SS (+6.7 ps at FF) | sign-off slack check, runs/015, commit f77b9e0 |
+| macro clock advance at FF | at least 40 ps | 48.4 to 70.7 ps | tree stage log, runs/014, commit 824acee (the same tree in runs/015) |
+| utilization on the routed database | 52.5% to 53.5% | 53.3% | `make check-targets` on the final database, runs/015, commit f77b9e0 |
 | outline | near 1.6:1, long side north | 287.0 x 179.4 um, 1.60 | `make check-targets` on the same database |
-| SLVT share of cells | at most 35% | 15.7% (16,207 of 103,334 cells) | `make check-targets` on the same database |
-| hold buffers | under 10% of cell area | 4.7% (9,177 buffers) | `make check-targets` on the same database |
+| SLVT share of cells | at most 35% | 16.1% (16,246 of 100,632 cells) | `make check-targets` on the same database |
+| hold buffers | under 10% of cell area | 3.7% (7,129 cells of the hold, global-route and ECO rounds, 526.0 um2) | `make check-targets` on the same database |
 | scan chains | eight, longest within 2% of the mean, under 1% of hops over 20 um | eight, 0.04% over the mean, 0.13% of hops | `make check-targets` on the same database |
-| static IR drop | 2.4% at the workload's power | 1.50% on VDD, 1.24% on VSS at 52.8 mW | sign-off ir check, runs/014, commit 824acee |
-| slew | at most 320 ps | none over (worst 282.7 ps at SS) | sign-off electrical check, runs/014, commit 824acee |
+| static IR drop | 2.4% at the workload's power | 1.49% on VDD, 1.24% on VSS at 52.8 mW | sign-off ir check, runs/015, commit f77b9e0 |
+| slew | at most 320 ps | none over (worst 318.1 ps at SS) | sign-off electrical check, runs/015, commit f77b9e0 |
 
 ## Layout of the repository
 
