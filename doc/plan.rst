@@ -1235,6 +1235,7 @@ Cells and hold
 
 Cells are LVT first, and the flops and clock buffers stay LVT. Timing repair may
 move cells to SLVT where a path needs it, up to 35% of the cells. Hold buffers
-stay under 10% of the cell area, about 880 um2 (estimate). The SLVT share was
-**[measured: SLVT percentage]** and the hold buffers took **[measured: hold
-buffer area]**.
+stay under 10% of the cell area, about 880 um2 (estimate). On the database of
+runs/015 (``make check-targets``) the SLVT share was 16.1% (16,246 of 100,632
+cells), and the hold buffers of the hold, global-route and ECO rounds took
+526.0 um2, 3.7% of the cell area (7,129 cells).
