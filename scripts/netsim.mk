@@ -180,16 +180,19 @@ netsim-bist-broken: $(NETSIM_DIR)/bist_pass.vec $(NETSIM_VERILATOR)
 # takes the path delays of the kit models but none of their timing checks,
 # so a hop fails only once its data outruns or trails the clock outright.
 # Icarus looks up every SDF entry among all the instances of the flat top:
-# the cell delays take about eight minutes, the 263,000 net delays some
-# seven hours, so each run is cut off after twenty minutes and fails.
+# the cell delays take minutes, but the 263,000 net delays (INTERCONNECT)
+# took hours. The net delays are therefore written into a copy of the
+# netlist of each corner, one delayed wire before each input pin that an
+# entry names (sdf_sim.py nets), and the SDF that Icarus reads keeps the
+# cell entries. Net delays to the macros' bus pins, which the netlist
+# joins by concatenation, are left out; the shift passes no macro.
 NETSIM_SDF_DIR = $(NETSIM_BUILD)/6_final/sdf
 NETSIM_SDF_NETLIST = $(FLOW_BUILD)/6_final.v
 NETSIM_SDF_DB = $(FLOW_BUILD)/6_final.odb
 NETSIM_SDF_SPEF = $(FLOW_BUILD)/6_final.spef
 NETSIM_SDF_TAGS = SS FF
 NETSIM_SDF_TARGETS = $(addprefix netsim-shift-sdf-,$(NETSIM_SDF_TAGS))
-NETSIM_SDF_ICARUS = $(NETSIM_SDF_DIR)/icarus.vvp
-NETSIM_SDF_TIMEOUT = timeout -k 10 1200
+NETSIM_SDF_TIMEOUT = timeout -k 10 10800
 netsim_sdf_corner = $(if $(filter SS,$(1)),slow,fast)
 netsim_sdf_delay = $(if $(filter SS,$(1)),max,min)
 
@@ -229,28 +232,36 @@ $(NETSIM_SDF_DIR)/netsim_cells.svh: $(NETSIM_SDF_DIR)/netlist.v $(NETSIM_DIR)/ne
 	mv $@.tmp $@
 
 # Kit models in picoseconds, the unit of the SDF, which Icarus reads in the
-# time unit of each annotated module
+# time unit of each annotated module, with a precision of 1 fs so that
+# delays under a picosecond are not rounded to 0 or 1 ps
 $(NETSIM_BUILD)/cells_sdf.v: $(NETSIM_KIT_LOGIC) $(NETSIM_KIT_SEQ)
 	mkdir -p $(@D)
-	for vt in L R SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^`timescale .*/`timescale 1ps\/1ps/' $^; done > $@
+	for vt in L R SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^`timescale .*/`timescale 1ps\/1fs/' $^; done > $@
 
-$(NETSIM_SDF_ICARUS): $(NETSIM_SDF_DIR)/netlist.v $(NETSIM_SDF_DIR)/netsim_cells.svh $(NETSIM_TB) $(NETSIM_MACRO) \
+# The netlist copy of one corner with its net delays, and the SDF of its cells
+$(NETSIM_SDF_DIR)/netlist_%.v: $(NETSIM_SDF_DIR)/netlist.v $(NETSIM_SDF_DIR)/icarus_%.sdf scripts/netsim/sdf_sim.py
+	python3 scripts/netsim/sdf_sim.py nets --netlist $< --sdf $(NETSIM_SDF_DIR)/icarus_$*.sdf \
+		--output-netlist $@.tmp --output-sdf $(NETSIM_SDF_DIR)/cells_$*.sdf.tmp
+	mv $(NETSIM_SDF_DIR)/cells_$*.sdf.tmp $(NETSIM_SDF_DIR)/cells_$*.sdf
+	mv $@.tmp $@
+
+$(NETSIM_SDF_DIR)/icarus_%.vvp: $(NETSIM_SDF_DIR)/netlist_%.v $(NETSIM_SDF_DIR)/netsim_cells.svh $(NETSIM_TB) $(NETSIM_MACRO) \
 		$(NETSIM_BUILD)/cells_sdf.v
-	$(NETSIM_TIMEOUT) iverilog -g2012 -gspecify -ginterconnect -s netsim_tb -o $@ \
+	$(NETSIM_TIMEOUT) iverilog -g2012 -gspecify -s netsim_tb -o $@ \
 		-DNETSIM_CELLS -DNETSIM_SDF -I$(NETSIM_SDF_DIR) \
-		$(NETSIM_TB) $(NETSIM_MACRO) $(NETSIM_BUILD)/cells_sdf.v $(NETSIM_SDF_DIR)/netlist.v \
-		> $(NETSIM_SDF_DIR)/icarus.log 2>&1 || { tail -20 $(NETSIM_SDF_DIR)/icarus.log; rm -f $@; false; }
+		$(NETSIM_TB) $(NETSIM_MACRO) $(NETSIM_BUILD)/cells_sdf.v $< \
+		> $(NETSIM_SDF_DIR)/icarus_$*.log 2>&1 || { tail -20 $(NETSIM_SDF_DIR)/icarus_$*.log; rm -f $@; false; }
 
 # Icarus names every SDF entry it cannot place, and any of them fails the run.
 netsim_sdf_judge = ! grep -q -e '^SDF \(ERROR\|WARNING\)' -e '^VPI error' $(1) \
 	|| { grep -m 5 -e '^SDF \(ERROR\|WARNING\)' -e '^VPI error' $(1); echo "netsim: $(1) did not take the whole SDF"; false; }
 
-$(NETSIM_SDF_TARGETS): netsim-shift-sdf-%: $(NETSIM_SDF_DIR)/icarus_%.sdf $(NETSIM_SDF_ICARUS) $(NETSIM_DIR)/stil.args
+$(NETSIM_SDF_TARGETS): netsim-shift-sdf-%: $(NETSIM_SDF_DIR)/icarus_%.vvp $(NETSIM_DIR)/stil.args
 	@test "$(NETLIST)" = "$(NETSIM_SDF_NETLIST)" || { echo "netsim: the SDF is of $(NETSIM_SDF_NETLIST), not $(NETLIST)"; false; }
-	$(NETSIM_SDF_TIMEOUT) vvp -n $(NETSIM_SDF_ICARUS) +test=shift +sdf=$< $$(cat $(NETSIM_DIR)/stil.args) \
+	$(NETSIM_SDF_TIMEOUT) vvp -n $< +test=shift +sdf=$(NETSIM_SDF_DIR)/cells_$*.sdf $$(cat $(NETSIM_DIR)/stil.args) \
 		+cells=$(NETSIM_DIR)/cells.map +setup=$(NETSIM_DIR)/setup.vec > $(NETSIM_SDF_DIR)/shift_$*.log 2>&1; status=$$?; \
 		grep -E '^(chain|cells|scan_out|test_setup|NETSIM)' $(NETSIM_SDF_DIR)/shift_$*.log; \
-		case $$status in 124|137) echo "netsim: the $* run was cut off after twenty minutes";; esac; \
+		case $$status in 124|137) echo "netsim: the $* run was cut off at its time limit ($(NETSIM_SDF_TIMEOUT))";; esac; \
 		test $$status -eq 0
 	@$(call netsim_sdf_judge,$(NETSIM_SDF_DIR)/shift_$*.log)
 	$(call netsim_judge,$(NETSIM_SDF_DIR)/shift_$*.log)

@@ -18,7 +18,7 @@ VIEWS_TIMING_SCRIPTS = scripts/views/write_timing_view.tcl scripts/views/views_l
 
 .PHONY: views views-check views-check-damaged views-clean
 
-views: views-check $(VIEWS_FILES) $(VIEWS_BUILD)/check/gds_macros.txt
+views: views-check $(VIEWS_FILES) $(VIEWS_BUILD)/check/gds_macros.txt $(VIEWS_BUILD)/output_hold.rst
 	tclsh scripts/views/notes.tcl $(VIEWS_BUILD) $(FLOW_BUILD) $(FLOW_MODES)
 
 # Layout
@@ -74,6 +74,31 @@ $(VIEWS_MODELS) &: $(VIEWS_FINAL) $(FLOW_BUILD)/6_final.spef $(VIEWS_RUN_SDC) $(
 		$(call flow_log_clean,$(VIEWS_BUILD)/log/$$name.log) && test -f $(VIEWS_BUILD)/atc_$$name.lib \
 		|| { echo "views: $$name left no model or an unmatched query"; rm -f $(VIEWS_MODELS); exit 1; }; \
 	done
+
+# Earliest clock-to-output of every output in the flat run, one session a
+# mode and corner as for the models, and the table of them against the
+# models' clock-to-output that the views check timed (check/MODE_CORNER.compare.tsv)
+VIEWS_OUTPUTS = $(foreach name,$(VIEWS_NAMES),$(VIEWS_BUILD)/check/$(name).outputs.tsv)
+VIEWS_COMPARE = $(foreach name,$(VIEWS_NAMES),$(VIEWS_BUILD)/check/$(name).compare.tsv)
+
+$(VIEWS_OUTPUTS) &: $(VIEWS_FINAL) $(FLOW_BUILD)/6_final.spef $(VIEWS_RUN_SDC) scripts/views/output_arrivals.tcl \
+		scripts/views/views_lib.tcl $(FLOW_SETUP) /opt/signoff/sdc.tcl
+	mkdir -p $(VIEWS_BUILD)/log
+	rm -f $(VIEWS_OUTPUTS)
+	echo $(VIEWS_NAMES) | tr ' ' '\n' | xargs -P $(VIEWS_JOBS) -I @ sh -c \
+		'VIEWS_NAME=@ $(VIEWS_OPENROAD) -log $(VIEWS_BUILD)/log/@.outputs.log scripts/views/output_arrivals.tcl > /dev/null 2>&1 \
+		|| { echo "views: outputs of @ failed"; tail -5 $(VIEWS_BUILD)/log/@.outputs.log; exit 1; }' \
+		|| { rm -f $(VIEWS_OUTPUTS); false; }
+	for name in $(VIEWS_NAMES); do \
+		$(call flow_log_clean,$(VIEWS_BUILD)/log/$$name.outputs.log) && test -f $(VIEWS_BUILD)/check/$$name.outputs.tsv \
+		|| { echo "views: $$name left no output arrivals or an unmatched query"; rm -f $(VIEWS_OUTPUTS); exit 1; }; \
+	done
+
+# The compare files come from views-check, which 'views' runs first.
+$(VIEWS_BUILD)/output_hold.rst: $(VIEWS_OUTPUTS) scripts/views/output_hold.py FORCE
+	@for file in $(VIEWS_COMPARE); do test -f $$file || { echo "views: no $$file: run make views-check"; exit 1; }; done
+	python3 scripts/views/output_hold.py $(VIEWS_BUILD) $@.tmp $(FLOW_MODES)
+	mv $@.tmp $@
 
 # Check of the models
 # Every mode and corner is checked, and the target fails if any one fails.

@@ -19,7 +19,7 @@ VALUE = re.compile(r"\((-?[0-9.]*)\)")
 def netlist_copy(arguments):
     renamed = 0
     with open(arguments.netlist) as source, open(arguments.output, "w") as target:
-        target.write("`timescale 1ps/1ps\n")
+        target.write("`timescale 1ps/1fs\n")
         for line in source:
             if "\\" in line:
                 for name in ESCAPED.findall(line):
@@ -137,6 +137,140 @@ def sdf_copy(arguments):
               f"in {' '.join(sorted(merged))}")
 
 
+# One delay serves both edges, as the SDF standard has it.
+INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT (\S+) (\S+) \((-?[0-9.]*)\)(?: \((-?[0-9.]*)\))?\)\s*$")
+# The instance of a pin path ends at its last slash that no backslash escapes.
+PIN_PATH = re.compile(r"^(.*[^\\])/([^/]+)$")
+INSTANCE_HEAD = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+ |[A-Za-z_]\w*)\s*\(")
+CONNECTION = re.compile(r"\.(\w+)\(((?:\\\S+ |[^(){},\s\\])+?)\s*\)")
+
+
+def sdf_name(path):
+    return path.replace("\\", "")
+
+
+def net_delays(arguments):
+    """Net delays of the SDF as delayed wires of the netlist copy.
+
+    Icarus looks up each INTERCONNECT entry by name among all the instances
+    of the flat top, which takes hours at this size. Each entry from a
+    driver to an instance's input pin becomes a continuous assignment with
+    the entry's rise and fall delays, between the net and that pin alone;
+    an entry to an output port delays the port behind its driver. The SDF
+    copy keeps the cell entries."""
+    loads = {}
+    ports = {}
+    entries = 0
+    with open(arguments.sdf) as source, open(arguments.output_sdf, "w") as target:
+        for line in source:
+            if "(INTERCONNECT" not in line:
+                target.write(line)
+                continue
+            match = INTERCONNECT.match(line)
+            if not match:
+                print(f"sdf_sim FAIL: unread INTERCONNECT entry: {line.strip()}")
+                sys.exit(1)
+            driver, load, rise, fall = match.groups()
+            if fall is None:
+                fall = rise
+            if not rise or not fall:
+                print(f"sdf_sim FAIL: INTERCONNECT entry without both delays: {line.strip()}")
+                sys.exit(1)
+            entries += 1
+            delays = (float(rise), float(fall))
+            pin = PIN_PATH.match(load)
+            if pin:
+                key = (sdf_name(pin.group(1)), pin.group(2))
+                if loads.get(key, delays) != delays:
+                    print(f"sdf_sim FAIL: two INTERCONNECT entries of {load} differ")
+                    sys.exit(1)
+                loads[key] = delays
+            else:
+                source_pin = PIN_PATH.match(driver)
+                if not source_pin:
+                    print(f"sdf_sim FAIL: INTERCONNECT from port to port: {line.strip()}")
+                    sys.exit(1)
+                ports.setdefault((sdf_name(source_pin.group(1)), source_pin.group(2)), []).append((load, delays))
+
+    wires = []
+    port_wires = []
+    used = set()
+    port_used = set()
+    renamed_ports = {}
+    instance = None
+
+    def replace(match):
+        pin, net = match.group(1), match.group(2)
+        key = (instance, pin)
+        if key in ports:
+            named = [entry for entry in ports[key] if entry[0] == net.strip()]
+            if len(named) != 1:
+                print(f"sdf_sim FAIL: {instance}/{pin} drives {net.strip()}, none of the ports "
+                      f"{' '.join(entry[0] for entry in ports[key])}")
+                sys.exit(1)
+            port, delays = named[0]
+            port_used.add(key)
+            driven = f"sdf_port_{len(port_wires)}"
+            renamed_ports[port] = driven
+            port_wires.append((port, driven, delays))
+            return f".{pin}({driven})"
+        if key in loads:
+            used.add(key)
+            name = f"sdf_net_{len(wires)}"
+            wires.append((name, net, loads[key]))
+            return f".{pin}({name})"
+        return match.group(0)
+
+    # The new wires are declared ahead of the first instance, since Icarus
+    # takes no declaration after use; the netlist is held until then.
+    lines = []
+    first_instance = None
+    with open(arguments.netlist) as source:
+        for line in source:
+            stripped = line.lstrip()
+            head = INSTANCE_HEAD.match(line)
+            if head and not stripped.startswith(("module ", "assign ")):
+                instance = head.group(2).strip().lstrip("\\")
+                if first_instance is None:
+                    first_instance = len(lines)
+            if line.startswith("endmodule"):
+                for name, net, delays in wires:
+                    net = renamed_ports.get(net.strip(), net)
+                    lines.append(f" assign #({delays[0]:.4f}, {delays[1]:.4f}) {name} = {net};\n")
+                for port, driven, delays in port_wires:
+                    lines.append(f" assign #({delays[0]:.4f}, {delays[1]:.4f}) {port} = {driven};\n")
+                instance = None
+            elif instance is not None:
+                line = CONNECTION.sub(replace, line)
+            lines.append(line)
+    if first_instance is None or lines[-1].strip() != "endmodule" or sum(line.startswith("module ") for line in lines) != 1:
+        print(f"sdf_sim FAIL: {arguments.netlist} is not one module with instances")
+        sys.exit(1)
+    declarations = [f" wire {name};\n" for name in [wire[0] for wire in wires] + [wire[1] for wire in port_wires]]
+    with open(arguments.output_netlist, "w") as target:
+        target.writelines(lines[:first_instance])
+        target.writelines(declarations)
+        target.writelines(lines[first_instance:])
+
+    missing = set(loads) - used
+    bus_pins = sum(1 for key in missing if "[" in key[1])
+    unmatched = [key for key in missing if "[" not in key[1]]
+    if unmatched or set(ports) - port_used:
+        for key in sorted(unmatched)[:5]:
+            print(f"sdf_sim FAIL: no connection {key[0]}/{key[1]} in {arguments.netlist}")
+        for key in sorted(set(ports) - port_used)[:5]:
+            print(f"sdf_sim FAIL: no port driver {key[0]}/{key[1]} in {arguments.netlist}")
+        sys.exit(1)
+    # A port that the netlist joins to another port by an assignment keeps
+    # that assignment and no delay of its own.
+    joined = sum(len(ports[key]) - 1 for key in port_used)
+    print(f"sdf_sim: {arguments.output_netlist}: {entries} INTERCONNECT entries, {len(used)} input pins "
+          f"and {len(port_used)} output ports behind delayed wires")
+    if joined:
+        print(f"sdf_sim: {joined} entries to output ports that an assignment joins to another port left out")
+    print(f"sdf_sim: {bus_pins} entries to bus pins of the macros left out (connected by concatenation)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -148,9 +282,16 @@ def main():
     sdf.add_argument("--delay", choices=("min", "max"), required=True)
     sdf.add_argument("--skip", nargs="*", default=[])
     sdf.add_argument("--output", required=True)
+    nets = commands.add_parser("nets")
+    nets.add_argument("--netlist", required=True)
+    nets.add_argument("--sdf", required=True)
+    nets.add_argument("--output-netlist", required=True)
+    nets.add_argument("--output-sdf", required=True)
     arguments = parser.parse_args()
     if arguments.command == "netlist":
         netlist_copy(arguments)
+    elif arguments.command == "nets":
+        net_delays(arguments)
     else:
         sdf_copy(arguments)
 
