@@ -44,6 +44,7 @@ def sdf_copy(arguments):
     macros_dropped = 0
     paths = 0
     merged = {}
+    conds_dropped = 0
 
     extreme = min if arguments.delay == "min" else max
 
@@ -102,6 +103,9 @@ def sdf_copy(arguments):
             if stripped.startswith("(COND"):
                 in_cond = True
             line = TRIPLE.sub(choose, line.replace("\\.", "\\/"))
+            # Icarus's SDF reader stops at a COND entry, so each one is
+            # left out here and stands only in the plain entry below.
+            conditional_line = in_cond
             match = IOPATH.search(line)
             if match:
                 paths += 1
@@ -110,7 +114,10 @@ def sdf_copy(arguments):
                 else:
                     plain.add(match.groups())
                 in_cond = False
-            block.append(line)
+            if conditional_line:
+                conds_dropped += match is not None
+            else:
+                block.append(line)
             if stripped.startswith("(ABSOLUTE"):
                 absolute = len(block)
             depth += change
@@ -132,6 +139,7 @@ def sdf_copy(arguments):
     print(f"sdf_sim: {checks_dropped} TIMINGCHECK blocks left out, which Icarus does not take")
     print(f"sdf_sim: {macros_dropped} cells of {' '.join(sorted(skipped_macros)) or 'no macro'} "
           "left out, whose model has no specify paths")
+    print(f"sdf_sim: {conds_dropped} COND entries left out, which Icarus's SDF reader does not take")
     if merged:
         print(f"sdf_sim: {sum(merged.values())} paths given only under COND, taken at their {arguments.delay} "
               f"in {' '.join(sorted(merged))}")
@@ -139,6 +147,7 @@ def sdf_copy(arguments):
 
 # One delay serves both edges, as the SDF standard has it.
 INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT (\S+) (\S+) \((-?[0-9.]*)\)(?: \((-?[0-9.]*)\))?\)\s*$")
+EMPTY_CELL = re.compile(r' \(CELL\n  \(CELLTYPE "[^"]*"\)\n  \(INSTANCE[^\n]*\)\n  \(DELAY\n   \(ABSOLUTE\n   \)\n  \)\n \)\n')
 # The instance of a pin path ends at its last slash that no backslash escapes.
 PIN_PATH = re.compile(r"^(.*[^\\])/([^/]+)$")
 INSTANCE_HEAD = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+ |[A-Za-z_]\w*)\s*\(")
@@ -161,10 +170,11 @@ def net_delays(arguments):
     loads = {}
     ports = {}
     entries = 0
-    with open(arguments.sdf) as source, open(arguments.output_sdf, "w") as target:
+    kept = []
+    with open(arguments.sdf) as source:
         for line in source:
             if "(INTERCONNECT" not in line:
-                target.write(line)
+                kept.append(line)
                 continue
             match = INTERCONNECT.match(line)
             if not match:
@@ -191,6 +201,16 @@ def net_delays(arguments):
                     print(f"sdf_sim FAIL: INTERCONNECT from port to port: {line.strip()}")
                     sys.exit(1)
                 ports.setdefault((sdf_name(source_pin.group(1)), source_pin.group(2)), []).append((load, delays))
+
+    # A cell left with an empty delay block (the top, which held only the
+    # net delays) is dropped, since Icarus's SDF reader stops at an empty
+    # ABSOLUTE.
+    text, emptied = EMPTY_CELL.subn("", "".join(kept))
+    if "(ABSOLUTE\n   )" in text:
+        print(f"sdf_sim FAIL: {arguments.sdf} leaves an empty delay block that is not a whole cell")
+        sys.exit(1)
+    with open(arguments.output_sdf, "w") as target:
+        target.write(text)
 
     wires = []
     port_wires = []
@@ -268,6 +288,7 @@ def net_delays(arguments):
           f"and {len(port_used)} output ports behind delayed wires")
     if joined:
         print(f"sdf_sim: {joined} entries to output ports that an assignment joins to another port left out")
+    print(f"sdf_sim: {emptied} cells left with no delay entry dropped from {arguments.output_sdf}")
     print(f"sdf_sim: {bus_pins} entries to bus pins of the macros left out (connected by concatenation)")
 
 
