@@ -185,7 +185,9 @@ netsim-bist-broken: $(NETSIM_DIR)/bist_pass.vec $(NETSIM_VERILATOR)
 # netlist of each corner, one delayed wire before each input pin that an
 # entry names (sdf_sim.py nets), and the SDF that Icarus reads keeps the
 # cell entries. Net delays to the macros' bus pins, which the netlist
-# joins by concatenation, are left out; the shift passes no macro.
+# joins by concatenation, are left out; the shift passes no macro. The
+# cells are then put in groups (below), so that Icarus finds each cell entry
+# quickly.
 NETSIM_SDF_DIR = $(NETSIM_BUILD)/6_final/sdf
 NETSIM_SDF_NETLIST = $(FLOW_BUILD)/6_final.v
 NETSIM_SDF_DB = $(FLOW_BUILD)/6_final.odb
@@ -245,10 +247,23 @@ $(NETSIM_SDF_DIR)/netlist_%.v: $(NETSIM_SDF_DIR)/netlist.v $(NETSIM_SDF_DIR)/ica
 	mv $(NETSIM_SDF_DIR)/cells_$*.sdf.tmp $(NETSIM_SDF_DIR)/cells_$*.sdf
 	mv $@.tmp $@
 
-$(NETSIM_SDF_DIR)/icarus_%.vvp: $(NETSIM_SDF_DIR)/netlist_%.v $(NETSIM_SDF_DIR)/netsim_cells.svh $(NETSIM_TB) $(NETSIM_MACRO) \
-		$(NETSIM_BUILD)/cells_sdf.v
+# The cells of that copy in groups of 300 (sdf_sim.py group), with the SDF's
+# instance paths and the bench's cell probes moved to match: Icarus finds
+# each SDF cell by walking every child of its scope, which took about two
+# hours for the cells of the flat top
+$(NETSIM_SDF_DIR)/group_%/netlist.v: $(NETSIM_SDF_DIR)/netlist_%.v $(NETSIM_SDF_DIR)/netsim_cells.svh \
+		$(NETSIM_BUILD)/cells_sdf.v scripts/netsim/sdf_sim.py
+	mkdir -p $(@D)
+	python3 scripts/netsim/sdf_sim.py group --netlist $< --sdf $(NETSIM_SDF_DIR)/cells_$*.sdf \
+		--probes $(NETSIM_SDF_DIR)/netsim_cells.svh --cells $(NETSIM_BUILD)/cells_sdf.v \
+		--output-netlist $@.tmp --output-sdf $(@D)/cells.sdf.tmp --output-probes $(@D)/netsim_cells.svh.tmp
+	mv $(@D)/cells.sdf.tmp $(@D)/cells.sdf
+	mv $(@D)/netsim_cells.svh.tmp $(@D)/netsim_cells.svh
+	mv $@.tmp $@
+
+$(NETSIM_SDF_DIR)/icarus_%.vvp: $(NETSIM_SDF_DIR)/group_%/netlist.v $(NETSIM_TB) $(NETSIM_MACRO) $(NETSIM_BUILD)/cells_sdf.v
 	$(NETSIM_TIMEOUT) iverilog -g2012 -gspecify -s netsim_tb -o $@ \
-		-DNETSIM_CELLS -DNETSIM_SDF -I$(NETSIM_SDF_DIR) \
+		-DNETSIM_CELLS -DNETSIM_SDF -I$(NETSIM_SDF_DIR)/group_$* \
 		$(NETSIM_TB) $(NETSIM_MACRO) $(NETSIM_BUILD)/cells_sdf.v $< \
 		> $(NETSIM_SDF_DIR)/icarus_$*.log 2>&1 || { tail -20 $(NETSIM_SDF_DIR)/icarus_$*.log; rm -f $@; false; }
 
@@ -258,7 +273,7 @@ netsim_sdf_judge = ! grep -q -e '^SDF \(ERROR\|WARNING\)' -e '^VPI error' $(1) \
 
 $(NETSIM_SDF_TARGETS): netsim-shift-sdf-%: $(NETSIM_SDF_DIR)/icarus_%.vvp $(NETSIM_DIR)/stil.args
 	@test "$(NETLIST)" = "$(NETSIM_SDF_NETLIST)" || { echo "netsim: the SDF is of $(NETSIM_SDF_NETLIST), not $(NETLIST)"; false; }
-	$(NETSIM_SDF_TIMEOUT) vvp -n $< +test=shift +sdf=$(NETSIM_SDF_DIR)/cells_$*.sdf $$(cat $(NETSIM_DIR)/stil.args) \
+	$(NETSIM_SDF_TIMEOUT) vvp -n $< +test=shift +sdf=$(NETSIM_SDF_DIR)/group_$*/cells.sdf $$(cat $(NETSIM_DIR)/stil.args) \
 		+cells=$(NETSIM_DIR)/cells.map +setup=$(NETSIM_DIR)/setup.vec > $(NETSIM_SDF_DIR)/shift_$*.log 2>&1; status=$$?; \
 		grep -E '^(chain|cells|scan_out|test_setup|NETSIM)' $(NETSIM_SDF_DIR)/shift_$*.log; \
 		case $$status in 124|137) echo "netsim: the $* run was cut off at its time limit ($(NETSIM_SDF_TIMEOUT))";; esac; \

@@ -292,6 +292,148 @@ def net_delays(arguments):
     print(f"sdf_sim: {bus_pins} entries to bus pins of the macros left out (connected by concatenation)")
 
 
+MODULE_HEAD = re.compile(r"^module ([^\s(;]+)\s*[(;]")
+DIRECTION = re.compile(r"^\s*(input|output|inout)\s+([^;]+);")
+PROBE = re.compile(r"\bdut\.(\\\S+ |[A-Za-z_][\w$]*)\.")
+
+
+def cell_pin_directions(paths):
+    directions = {}
+    module = None
+    for path in paths:
+        with open(path) as source:
+            for line in source:
+                head = MODULE_HEAD.match(line)
+                if head:
+                    module = directions.setdefault(head.group(1), {})
+                    continue
+                match = DIRECTION.match(line)
+                if match and module is not None:
+                    names = re.sub(r"\[[^]]*\]", "", match.group(2))
+                    for name in names.split(","):
+                        module[name.strip()] = match.group(1)
+    return directions
+
+
+def group_instances(arguments):
+    """The cells of the flat netlist copy in modules of a few hundred each.
+
+    Icarus finds an SDF cell's instance by walking all the children of its
+    scope, which at 100,000 cells in one scope took hours. With the cells in
+    groups of arguments.size, each lookup walks one group. Each group's
+    ports are the nets its cells use, an output where one of its cells
+    drives the net. Physical cells (fillers and taps, which have no pins)
+    are grouped as well, since the top's children are walked too. Macros
+    (cells that the cell library does not describe) stay in the top. The SDF instance paths and the bench's cell probes are
+    rewritten to match."""
+    directions = cell_pin_directions(arguments.cells)
+    with open(arguments.netlist) as source:
+        lines = source.readlines()
+    head, instances, tail = [], [], []
+    current = None
+    for line in lines:
+        stripped = line.lstrip()
+        match = INSTANCE_HEAD.match(line)
+        if current is None and not tail and match and not stripped.startswith(("module ", "assign ")):
+            current = {"type": match.group(1), "name": match.group(2).strip(), "lines": []}
+        if current is not None:
+            current["lines"].append(line)
+            if line.rstrip().endswith(");"):
+                instances.append(current)
+                current = None
+        elif instances:
+            tail.append(line)
+        else:
+            head.append(line)
+    if current is not None or not instances or not tail or tail[-1].strip() != "endmodule":
+        print(f"sdf_sim FAIL: {arguments.netlist} is not one module of instances followed by assignments")
+        sys.exit(1)
+
+    grouped = [instance for instance in instances if instance["type"] in directions]
+    kept = [instance for instance in instances if instance["type"] not in directions]
+    group_of = {}
+    modules = []
+    for start in range(0, len(grouped), arguments.size):
+        members = grouped[start:start + arguments.size]
+        index = len(modules)
+        nets = {}
+        bodies = []
+        for instance in members:
+            pins = directions[instance["type"]]
+            group_of[instance["name"].lstrip("\\")] = index
+
+            def connect(match):
+                pin, net = match.group(1), match.group(2).strip()
+                if pin not in pins:
+                    print(f"sdf_sim FAIL: {instance['type']} has no pin {pin}")
+                    sys.exit(1)
+                if re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", net):
+                    return match.group(0)
+                entry = nets.setdefault(net, {"name": f"p{len(nets)}", "driven": False})
+                if pins[pin] == "output":
+                    entry["driven"] = True
+                elif pins[pin] != "input":
+                    print(f"sdf_sim FAIL: {instance['type']} pin {pin} is {pins[pin]}")
+                    sys.exit(1)
+                return f".{pin}({entry['name']})"
+
+            body = "".join(instance["lines"])
+            if "{" in body:
+                print(f"sdf_sim FAIL: cell {instance['name']} has a concatenated connection")
+                sys.exit(1)
+            bodies.append(CONNECTION.sub(connect, body))
+        ports = list(nets.items())
+        module = [f"module sdf_group_{index} ({', '.join(entry['name'] for _, entry in ports)});\n"]
+        module += [f" {'output' if entry['driven'] else 'input'} {entry['name']};\n" for _, entry in ports]
+        module += bodies
+        module.append("endmodule\n")
+        instance_line = (f" sdf_group_{index} g{index} ("
+                         + ", ".join(f".{entry['name']}({net}{' ' if net.startswith(chr(92)) else ''})" for net, entry in ports)
+                         + ");\n")
+        modules.append((module, instance_line))
+
+    with open(arguments.output_netlist, "w") as target:
+        target.writelines(head)
+        for module, instance_line in modules:
+            target.write(instance_line)
+        for instance in kept:
+            target.writelines(instance["lines"])
+        target.writelines(tail)
+        for module, instance_line in modules:
+            target.writelines(module)
+
+    # SDF instance paths take the group with the SDF's divider, '/'; the
+    # slashes inside the netlist's escaped names stay escaped.
+    moved = 0
+    with open(arguments.sdf) as source, open(arguments.output_sdf, "w") as target:
+        for line in source:
+            match = re.match(r"^(\s*\(INSTANCE )(\S+)\)\s*$", line)
+            if match:
+                name = match.group(2).replace("\\", "")
+                if name not in group_of:
+                    print(f"sdf_sim FAIL: the SDF names {name}, which is in no group")
+                    sys.exit(1)
+                line = f"{match.group(1)}g{group_of[name]}/{match.group(2)})\n"
+                moved += 1
+            target.write(line)
+
+    probes = 0
+    with open(arguments.probes) as source, open(arguments.output_probes, "w") as target:
+        for line in source:
+            def probe(match):
+                name = match.group(1).strip().lstrip("\\")
+                if name not in group_of:
+                    print(f"sdf_sim FAIL: the probe of {name} names no grouped cell")
+                    sys.exit(1)
+                return f"dut.g{group_of[name]}.{match.group(1)}."
+            line, count = PROBE.subn(probe, line)
+            probes += count
+            target.write(line)
+    print(f"sdf_sim: {arguments.output_netlist}: {len(grouped)} cells in {len(modules)} groups, "
+          f"{len(kept)} cells left in the top ({' '.join(sorted(set(i['type'] for i in kept)))})")
+    print(f"sdf_sim: {moved} SDF instances and {probes} cell probes moved into their groups")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -308,8 +450,19 @@ def main():
     nets.add_argument("--sdf", required=True)
     nets.add_argument("--output-netlist", required=True)
     nets.add_argument("--output-sdf", required=True)
+    group = commands.add_parser("group")
+    group.add_argument("--netlist", required=True)
+    group.add_argument("--sdf", required=True)
+    group.add_argument("--probes", required=True)
+    group.add_argument("--cells", nargs="+", required=True)
+    group.add_argument("--size", type=int, default=300)
+    group.add_argument("--output-netlist", required=True)
+    group.add_argument("--output-sdf", required=True)
+    group.add_argument("--output-probes", required=True)
     arguments = parser.parse_args()
-    if arguments.command == "netlist":
+    if arguments.command == "group":
+        group_instances(arguments)
+    elif arguments.command == "netlist":
         netlist_copy(arguments)
     elif arguments.command == "nets":
         net_delays(arguments)
