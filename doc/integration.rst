@@ -16,9 +16,12 @@ This document gives what the chip needs to place, connect, power, time and
 test the block. The behaviour at the ports is defined in the interface
 specification ("Interface of the address translation cache"), and the reasons
 behind the layout are in the specification ("Plan of the address translation
-cache"). Figures carry the run they come from. The block is not signed off,
-and the figures of the third full pass (runs/010) come from a route that was
-stopped after its first repair iteration (see `Open items`_).
+cache"). This is release 1.0 (release notes, "Release 1.0 of the address
+translation cache"). Figures carry the run they come from: unless another run
+is named, they come from the release run, runs/016, on commit ee2fa88, whose
+final database is that of the flow of commit 739ab90. ``signoff run
+signoff/atc.toml --release`` gave SIGNOFF PASS there, and so did the full
+``make signoff`` on the same checkout.
 
 .. list-table:: The block at a glance
    :header-rows: 1
@@ -40,7 +43,8 @@ stopped after its first repair iteration (see `Open items`_).
    * - routing
      - signals on M2 to M7, M8 and M9 for the power grid only
    * - utilization
-     - 53.3% of the core, 100,556 cells (runs/010)
+     - 53.3% of the core, 100,632 cells (``make check-targets``,
+       runs/016)
 
 Pins
 ----
@@ -361,8 +365,9 @@ straps of their own rail. The chip adds no grid of its own above the block.
      - along every row
 
 Signals route on M2 to M7, with clock nets on M4 to M7. M1 carries only cell
-shapes and the row rails, and nothing above M7 is used but the grid. The routed
-database of the third pass has no wire on M1, M8 or M9 (runs/010).
+shapes and the row rails, and nothing above M7 is used but the grid. The
+final database has no signal wire on M1, M8 or M9 and 17.7 mm on M7, of
+878.1 mm in all (sign-off routing check, runs/016).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -374,46 +379,35 @@ power, at SS. At 0.63 V that is 15.1 mV on each rail. The bumps sit directly
 over the block, so no drop of another level is added and the whole 2.4% belongs
 to the block.
 
-The drop of the present grid, with M8 at 12.5 um, is an estimate until the next
-sign-off run measures it. The figure of the last sign-off run was measured on
-the earlier grid, which had M8 at the 50 um bump pitch. That run also counted
-each macro at 6.7 mW, its own Liberty power of about 3.2 mW with 3.5 mW
-added on top, where the requirement assumes 3.5 mW. The limits have since been
-corrected so that each macro counts 3.5 mW. The estimate comes from a static analysis of the third pass's
-database with each instance's sign-off power and 3.5 mW per macro, fed over the
-M9 straps like the sign-off check. The same analysis read about 3% high against
-the sign-off check on the earlier grid (4.58% against 4.45% on VDD).
+The sign-off ir check of runs/016 measured the static drop of the final
+database at SS, at the workload's power of 52.8 mW (31.5 mW of it in the nine
+macros, all in the south half of the block), about 84 mA on each rail.
 
 .. list-table:: Static drop at SS
    :header-rows: 1
 
-   * - grid and power
-     - VDD
-     - VSS
-     - source
-   * - requirement
+   * - rail
+     - drop at 52.8 mW
+     - limit
+     - worst point
+     - share of the chip's 3% at 1.25 times the power
+   * - ``VDD``
+     - 1.49% (9.41 mV)
      - 2.4% (15.1 mV)
+     - clock buffer of slice 0's tag macro, (51.1, 1.9) um
+     - 1.87%, 62% of the budget
+   * - ``VSS``
+     - 1.24% (7.81 mV)
      - 2.4% (15.1 mV)
-     - specification, section Power grid and IR drop
-   * - present grid, M8 at 12.5 um, 3.5 mW a macro
-     - 1.52% (estimate)
-     - 1.25% (estimate)
-     - runs/011
-   * - earlier grid, M8 at 50 um, 3.5 mW a macro
-     - 3.04% (estimate)
-     - 2.08% (estimate)
-     - runs/011
-   * - earlier grid, 81.0 mW with 6.7 mW a macro, sign-off
-     - 4.45% (28.0 mV)
-     - 3.28% (20.7 mV)
-     - runs/010
+     - the same buffer, (51.1, 1.6) um
+     - 1.55%, 52% of the budget
 
-The workload draws about 52 mW at SS with 3.5 mW per macro, or 83 mA on each
-rail, and the macros take 31.5 mW of it, all in the south half of the block.
-This is the sign-off power of runs/010 (81.0 mW) less the power that the check
-added on top of each macro's own, and it is an estimate. The macro power rests on the
-macro's only Liberty view, which is typical, so every macro power in this
-document is an estimate.
+The check feeds each rail over its whole M9 pin shapes (five ``VDD`` and six
+``VSS`` straps), so the figures are the drop from the block's supply pins to
+its cells. The drop along the M9 straps between the chip's bumps, 50 um
+apart on each rail, is not in them, and the chip's own analysis of its bumps
+has to add it. The macro power rests on the macro's only Liberty view, which
+is typical, so every figure with macro power in it is an estimate.
 
 Timing models
 -------------
@@ -422,9 +416,10 @@ Views
 ~~~~~
 
 ``make views`` writes the views of the block for the chip from the final
-database of the flow and checks them. Until the block is signed off, that
-database is the one of the latest pass, and its figures change with the next
-one.
+database of the flow and checks them. The views of release 1.0 were written
+by ``make views`` on a clean checkout of commit ee2fa88, from the final
+database of the flow of 739ab90 (runs/016; ``build/views/NOTES.txt`` gives
+the database's sha256).
 
 .. list-table:: Views that ``make views`` writes
    :header-rows: 1
@@ -451,6 +446,9 @@ one.
    * - ``atc_<mode>_SS.lib``, ``atc_<mode>_FF.lib``
      - Liberty timing model of the cell ``atc``, one per mode and corner, ten
        in all
+   * - ``output_hold.rst``
+     - the earliest clock-to-output of each output group in the flat run at
+       FF and SS against the models' (see `Output hold`_)
 
 When to use which model
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -484,8 +482,8 @@ database, port by port, within 2 ps, and fails if any one of the ten fails.
 ``make views-check-damaged`` confirms that the check rejects a model with one
 arc changed. Three groups of port checks cannot come within 2 ps for reasons
 of the model writer, and the check reports them as open rather than passed
-(``scripts/views/model_limits``). On the third pass's database they were the
-following.
+(``scripts/views/model_limits``). On the release database (runs/016) they
+are the following.
 
 .. list-table:: Model limits against the flat run
    :header-rows: 1
@@ -494,28 +492,67 @@ following.
      - largest difference
      - cause
    * - output hold, every mode
-     - 209.5 ps (func, SS)
+     - 205.4 ps (``dma_rsp_valid``, func, capture and bist at SS; 118.4 ps
+       at FF)
      - one clock-to-output arc per edge, from the latest arrival
    * - reset recovery, every mode
-     - 848.7 ps (shift, SS)
+     - 450.7 ps (``fab_rst_n``, shift, SS)
      - the bound ignores clock latency, the model's recovery arcs include it
    * - ``ahb_hwdata`` setup in shift
-     - no arc
+     - no arc on either side
      - ``scan_en`` holds the clock gate open, and no clock edge passes it
 
-``scan_out`` setup was a fourth group up to runs/013 (89.4 ps at FF), when
-the ``scan_out`` buffers sat beside the last flop of each chain, up to 75 um
-from their pins, and the arcs modelled the buffer against its load but not the
-wire to the pin. From runs/014 on the buffers stand 1.3 to 1.5 um from their
-pins, and its row is gone from the limits, since the check fails a limit row
-that matches no difference. ``make views-check`` on the final database of
-runs/014 (commit 824acee) with the three rows: every model OPEN, every port
-within 1.18 ps of the flat run outside them (``scan_out[0]`` setup at FF).
+``make views-check`` on the release database: every one of the ten models
+OPEN, every port within 1.19 ps of the flat run outside those rows (largest
+``scan_out[4]`` setup at FF, 1.186 ps). ``make views-check-damaged`` failed
+the model with the ``tdi`` setup arc changed (778.8 ps apart), as it must.
+The models carry no derates, so the chip's own derates have to cover the
+block's: the same ports move by up to 63.6 ps at SS and 39.2 ps at FF with
+the block's 5% derates.
 
-Every other port was within 1.2 ps. The models carry no derates, so the top's
-own derates have to cover them (the same ports move by up to 60.7 ps at SS
-and 38.3 ps at FF with the block's 5% derates; 63.6 ps and 39.3 ps on the
-final database of runs/014).
+Two more limits pass the check because the flat run has them too.
+
+* In the shift models, ``scan_out[1]``, ``[2]``, ``[6]`` and ``[7]`` have no
+  arc, and the flat run in OpenSTA times no path to them either. The last
+  flop of each of those chains sits behind a clock gate that ``scan_en``
+  holds open, through which OpenSTA passes no clock edge (the cause of the
+  ``ahb_hwdata`` row). The sign-off command times those registers itself and
+  passed them, but the chip gets no shift-mode clock-to-output for these
+  four pins from the models; their clock-to-output in func, capture and
+  bist, where they are bounded by 5 ns, does not stand in for it.
+* ``scan_out`` setup was a model limit up to runs/013 (89.4 ps at FF), when
+  the ``scan_out`` buffers sat up to 75 um from their pins. They now stand
+  1.3 to 1.5 um from their pins, and the row is gone.
+
+Output hold
+~~~~~~~~~~~
+
+The chip checks hold at the DMA hub, which abuts the block, and at the host
+interface across one routing channel, where the block's earliest output
+matters. The models give each output one clock-to-output arc per edge from
+its latest arrival, so they read it later than it can come, by up to
+205.4 ps. ``make views`` therefore also times the earliest clock-to-output of
+every output in the flat run, one session a mode and corner as for the models
+(``scripts/views/output_arrivals.tcl``), and writes the table below
+(``scripts/views/output_hold.py``).
+
+Clock-to-output counts from the launching edge at the block's clock pin, so
+it holds the block's clock tree latency as the models' arcs do. It is taken
+with the output loads of the budgets below and without derates, as the
+models are written; the column "FF flat, derated" is the same run with the
+block's 5% derates. The model column is the clock-to-output that the model
+gives at the same port: the flat figure plus the difference of the hold
+slacks that the views check timed. ``tck'`` is the inverted test clock of
+the constraints, so its rising edge is TCK's falling edge, on which ``tdo``
+changes. The chip should check hold at these outputs against the flat
+column of the corner, not against the model. Outputs with no hold check in a
+mode (the scan outputs outside shift, the functional outputs in shift and
+tap, and the constant ``ats_req_tag[5:4]``) are left out.
+
+The table below is a copy of ``build/views/output_hold.rst`` from ``make
+views`` on the release database (runs/016, commit ee2fa88).
+
+.. include:: integration_output_hold.rst
 
 Port budgets
 ~~~~~~~~~~~~
@@ -679,19 +716,20 @@ output, so the chains of odd length invert from ``scan_in`` to ``scan_out``. In
 functional use the chip ties ``scan_en`` and ``scan_in`` low, and each
 ``scan_out`` drives at most 20 fF in every mode.
 
-.. list-table:: Scan and BIST figures (runs/010)
+.. list-table:: Scan and BIST figures (STIL and netlist simulations of the release database, runs/016)
    :header-rows: 1
 
    * - figure
      - value
    * - chains
-     - eight, 13,906 scan flops
+     - eight, 13,963 scan flops
    * - chain lengths
-     - chains 0 and 1 have 1,739 flops, chains 2 to 7 have 1,738
+     - chains 0 to 2 have 1,746 flops, chains 3 to 7 have 1,745 (and so
+       invert from ``scan_in`` to ``scan_out``)
    * - lockup latches
-     - one, in chain 0 between the core and fabric flops
+     - one, in chain 0 after cell 1,648, between the core and fabric flops
    * - shift
-     - 200 MHz, one load of 1,739 cycles in 8.70 us
+     - 200 MHz, one load of 1,746 cycles in 8.73 us
    * - set-up through the TAP
      - 46 TCK cycles, 0.92 us
    * - BIST run
@@ -710,52 +748,60 @@ The run should be started only while the block is idle. While it runs,
 block runs its init sweep, and the ring registers must be written again because
 the run has overwritten the context macro.
 
-On the final netlist of the third pass, the scan shift through all eight chains,
-the reset check and the BIST through the TAP with sound macros and with a fault
-in each of three macros all passed (runs/010, and the test document, section
-Results). No ATPG patterns exist yet, so
-capture has not been simulated.
+On the final netlist of the release database, the scan shift through all
+eight chains, the four-state reset check and the BIST through the TAP with
+sound macros and with a fault in each of three macros (a tag, a translation
+and the context macro, each named in the read-back) all passed, and each
+damaged input of ``make netsim-broken`` failed as it must (runs/016, and the
+test document, section Results). No ATPG patterns exist, so capture has not
+been simulated.
 
 Open items
 ----------
 
-The block is not signed off. The last full sign-off run ended SIGNOFF FAIL
-with 18 checks passed and 9 failed, on a route stopped after its first repair
-iteration (runs/010). The RTL has changed twice since its freeze, in the
-register bridge and the install buffer, and both changes wait for the next
-synthesis, so the netlist, the views and the figures here will change with the
-next pass.
+The block is signed off and released. What the chip has to know, and what
+was not done:
 
-.. list-table:: Open classes
+.. list-table:: Open items of release 1.0
    :header-rows: 1
 
-   * - class
+   * - item
      - state
-   * - route convergence
-     - The detailed route was stopped after its first repair iteration with
-       5,238 router markers. The checker found 4,168 markers and 291 shorts on
-       the final database (runs/010). A full route has not run to the end.
-   * - timing
-     - Setup -61.9 ps at SS in func, capture and bist mode, on the register
-       bridge's address into the function-table clock gates. Hold -14.1 ps at
-       FF in func and capture mode, and up to -444 ps in shift mode on the
-       crossing paths. In shift mode one AHB read data register is clocked
-       431 ps after the port registers' mean, against 250 ps (runs/010). No
-       repair has run on routed parasitics, and the timing ECO waits for a
-       converged route. The macro timing rests on its typical view and is an
-       estimate.
-   * - electrical
-     - Up to 73 pins over the 320 ps slew limit at FF and one output over its
-       capacitance limit (runs/010). The scan ports failed three more items
-       in that run, with no load and no budget outside shift and four
-       ``scan_in`` pins without an input buffer. The constraints and the
-       stitching have been changed since, and these items wait for the next
-       sign-off run.
-   * - IR with the new grid
-     - 4.45% on VDD and 3.28% on VSS against 2.4% on the earlier grid
-       (runs/010). The present grid is estimated at 1.52% and 1.25%
-       (runs/011), which the next sign-off run has to confirm. The macro power
-       in both is an estimate.
-   * - DRC and LVS
-     - DRC markers in 105 of 522 sampled windows and 176 LVS shorts, VDD to
-       VSS among them, at the markers of the stopped route (runs/010).
+   * - output hold in the models
+     - The models read output hold later than the flat run, by up to
+       205.4 ps (`Output hold`_). The chip checks hold at the outputs
+       against the flat table.
+   * - shift-mode ``scan_out`` arcs
+     - ``scan_out[1]``, ``[2]``, ``[6]`` and ``[7]`` have no arc in the
+       shift models (`Timing models`_).
+   * - macro timing and power
+     - ``fakeram_256x128`` has only a typical Liberty view, so every path
+       through a macro and every power and drop figure with macro power in it
+       is an estimate (sign-off notes on slack and power).
+   * - drop along the M9 straps
+     - The ir check feeds each rail over its whole M9 straps; the drop
+       between the chip's bumps is the chip's to add (`Static IR drop`_).
+   * - slew
+     - The worst pin reads 318.1 ps at SS against the 320 ps limit,
+       ``u_core.g_slice[1].u_slice.match[0]/SI`` (sign-off electrical
+       check, runs/016).
+   * - equivalence
+     - 13 of 43,598 compare points of the RTL against the final netlist
+       rest on 20,000 random cycles rather than a proof (response queue
+       entry bit 60 and twelve more), and every comparison holds
+       ``scan_en`` at 0 (sign-off rtl and equiv notes, runs/016).
+   * - mutants
+     - 29 of 30 mutants caught, 19 of 20 in control logic; two survivors
+       are listed in the sign-off notes (pending buffer's ``after_last``
+       compare, prefetch ``WINDOW`` case).
+   * - test
+     - No ATPG patterns exist, so capture is not simulated. The STIL, ICL
+       and PDL have been read only by the project's own scripts and
+       simulations, not by an ATPG or IJTAG tool.
+   * - timed shift
+     - See the test document, section Open items, for the timed shift with
+       SDF at FF and SS.
+   * - DRC coverage
+     - The sign-off deck ran on 105 of the die's 522 windows, as the
+       sign-off command samples them; 60,951 markers of 17 rules that stock
+       blocks also break are not judged by it.

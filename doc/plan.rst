@@ -1090,7 +1090,9 @@ The workload draws 52 mW at SS with 3.5 mW per macro, which is 83 mA on each
 rail. The macros take 31.5 mW of it (50 mA), all in the south half of the die.
 That figure is the sign-off power of the third pass (81.0 mW, runs/010) less the
 3.2 mW per macro that the command then added on top of each macro's own 3.2 mW,
-so it is an estimate until the next sign-off run measures it.
+so it was an estimate until a sign-off run measured it. The release run
+(runs/016) measured 52.8 mW, 31.5 mW of it in the macros, and a static drop
+of 1.49% on VDD and 1.24% on VSS.
 
 The grid has these layers:
 

@@ -224,9 +224,9 @@ fails reads 0x011.
 Figures
 -------
 
-The chain figures come from the STIL file of the final database of the third
-full pass (runs/010). The times follow from them and from the clock rates of
-the interface specification.
+The chain figures come from the STIL file of the release database (``make
+stil`` in the ``make signoff`` of runs/016, commit ee2fa88). The times follow
+from them and from the clock rates of the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -234,19 +234,19 @@ the interface specification.
    * - figure
      - value
    * - scan flops
-     - 13,906 on 8 chains
+     - 13,963 on 8 chains
    * - chain lengths
-     - chains 0 and 1 have 1,739 cells, chains 2 to 7 have 1,738
+     - chains 0 to 2 have 1,746 cells, chains 3 to 7 have 1,745
    * - inverted chains
-     - chains 0 and 1 (odd length), the others are not inverted
+     - chains 3 to 7 (odd length), the others are not inverted
    * - lockup latches
-     - 1, in chain 0 after cell 1,641
+     - 1, in chain 0 after cell 1,648
    * - shift rate
      - 200 MHz, 5 ns a cycle
    * - one load
-     - 1,739 shift cycles, 8.70 us
+     - 1,746 shift cycles, 8.73 us
    * - one pattern
-     - 1,740 shift vectors and 4 capture vectors, about 8.7 us, with the
+     - 1,747 shift vectors and 4 capture vectors, about 8.7 us, with the
        unload of one pattern overlapped with the load of the next
    * - ``test_setup``
      - 46 TCK cycles, 0.92 us
@@ -270,7 +270,7 @@ STIL file and first holds the chain lengths and inversions against a trace of
 the netlist. The bench then replays ``test_setup`` and shifts a
 maximal-length sequence through every chain. It compares ``scan_out`` in
 every cycle, and over 16 cycles it compares the value held in each of the
-13,906 cells with the value that the STIL order and polarity give it, so a
+13,963 cells with the value that the STIL order and polarity give it, so a
 cell out of its place fails as well as a wrong length.
 
 ``netsim-bist`` runs the BIST from TAP vectors that ``scripts/test/ijtag.py``
@@ -316,8 +316,9 @@ with at most 4 threads and other jobs sharing the machine.
 Results
 -------
 
-On the final netlist of runs/010 every check passed, and every bad input
-failed as it must.
+On the final netlist of the release database (``make own-checks`` in the
+``make signoff`` of runs/016, commit ee2fa88) every check passed, and every
+bad input failed as it must.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +328,7 @@ failed as it must.
      - result
    * - shift
      - 8 chains agree with the netlist trace, 0 mismatches at ``scan_out``,
-       0 of 13,906 cells out of place, ``SCAN_CONFIG`` read back 0b11
+       0 of 13,963 cells out of place, ``SCAN_CONFIG`` read back 0b11
    * - BIST, sound macros
      - ``BIST_STATUS`` 0x003, no failing macro
    * - BIST, fault in ``fail_tag2``
@@ -339,9 +340,9 @@ failed as it must.
    * - reset check
      - 1,150 samples, no control output unknown
    * - chain 3 short, chain 4 long
-     - fails with ``chain 3 cycle 1737: scan_out 0, expected 1``
+     - fails with ``chain 3 cycle 1746: scan_out 0, expected 1``
    * - chain 5 cells 100 and 101 swapped
-     - fails with ``chain 5 cell 100 ...: QN 1 at cycle 1740, expected 0``
+     - fails with ``chain 5 cell 100 ...: QN 1 at cycle 1746, expected 0``
    * - ``BIST_STATUS`` code wrong in the ICL
      - fails with ``tap bist_status read 00000000000, expected 00000000011``
    * - fail flag 5 held at 1
@@ -352,9 +353,20 @@ failed as it must.
 Open items
 ----------
 
-The capture procedures are described but not simulated, since we have no
-ATPG patterns yet, and the at-speed capture timing rests on the capture mode
-constraints alone. The simulations use zero-delay cell models, so they check
-the chain order, polarity and protocol but not the shift timing. The STIL
-file, the ICL and the PDL have been read only by our own scripts and the
-netlist simulations, not yet by an ATPG or IJTAG tool.
+The capture procedures are described but not simulated, since no ATPG
+patterns exist, and the at-speed capture timing rests on the capture mode
+constraints alone. The checks above use zero-delay cell models, so they
+check the chain order, polarity and protocol but not the shift timing. The
+STIL file, the ICL and the PDL have been read only by the project's own
+scripts and the netlist simulations, not by an ATPG or IJTAG tool.
+
+``make netsim-shift-sdf`` runs the shift with the SDF of the final database
+at FF and SS, outside CI and ``make signoff``. Icarus takes the kit models'
+path delays but none of their timing checks, so a hop fails only when its
+data outruns or trails the clock outright. The net delays are written into
+a copy of the netlist as delayed wires, and the cells are put in groups of
+300, since Icarus's lookup of SDF entries among the 900,000 children of the
+flat top took hours. Net delays to the macros' bus pins are left out, and
+COND entries stand as one plain entry at their extreme. On the release
+database both corners were still simulating when this was written, with
+``test_setup`` passed and no failure yet (runs/016).

@@ -283,3 +283,12 @@ Runs
      - none
      - 0 router markers after seven iterations, 1 h 17 min, peak 41.4 GB; drc, lvs, routing pass
      - 878 mm of wire, 1,093,723 vias; worst slew 318.1 ps; drop 1.49% VDD, 1.24% VSS; utilization 53.3%
+   * - release run (runs/016)
+     - ee2fa88 (flow of 739ab90)
+     - the same final database; ``signoff run --release``: SIGNOFF PASS, 29 passed; ``make signoff``: SIGNOFF PASS, 28 passed
+     - +5.0 (func and capture, SS)
+     - 0
+     - +6.7 (FF, every mode met)
+     - none
+     - drc, lvs, routing pass
+     - figures as runs/015; views OPEN within 1.19 ps; output hold table of the views

@@ -19,20 +19,22 @@ drawn.
 
 ## Status
 
-The block is signed off: `make signoff` on a clean checkout of commit
-f77b9e0 (runs/015, database of the flow of 739ab90) gave SIGNOFF PASS with
-28 checks passed and none open (`signoff/pending` is empty). Setup is
-+5.0 ps at SS, hold is met in every mode and corner (+6.7 ps at FF), no pin
-is over the slew limit (worst 318.1 ps at SS against 320 ps), and clocks,
-routing, drc, lvs, ir, crossings, gatesim, equiv and the rest pass. The
-project's own checks passed on the same database: STIL and the chains, scan
+Release 1.0 is made: `signoff run signoff/atc.toml --release` on a clean
+checkout of commit ee2fa88 gave SIGNOFF PASS with 29 checks passed and the
+record check within 2% of `runs/signoff.csv`, and the full `make signoff` on
+the same checkout gave SIGNOFF PASS with 28 (runs/016). The layout is the
+final database of the flow of commit 739ab90, which no later commit changes:
+setup +5.0 ps at SS, hold met in every mode and corner (+6.7 ps at FF), no
+pin over the slew limit (worst 318.1 ps at SS against 320 ps), static drop
+1.49% on VDD and 1.24% on VSS against 2.4%, and clocks, routing, drc, lvs,
+crossings, gatesim, equiv and the rest pass; `signoff/pending` is empty. The
+project's own checks passed in the same run: STIL and the chains, scan
 shift, the reset X check, the four BIST runs through the TAP, each damaged
 input of `make netsim-broken` failing as it must, every target of
-`make check-targets` (utilization 53.3%), and `make views-check` OPEN in all
-ten models within 1.19 ps outside the three model-writer limits.
-
-Release 1.0 is not made: `signoff run --release` has not run on this
-commit, and the release notes and the timed SDF shift are not done.
+`make check-targets` (utilization 53.3%), `make views-check` OPEN in all ten
+models within 1.19 ps outside the three model-writer limits, and
+`make views-check-damaged` failing the damaged model. `doc/release.rst` lists
+the deliverables, how to rebuild each, the tools and what stays open.
 
 The fixes of runs/015, each at a cause read on runs/014:
 
@@ -87,45 +89,45 @@ buffers in every mode.
 | outline | 287.0 x 179.4 um, 1.60:1, long side north, from the routed area of the first pass |
 | scan | eight chains of 1,745 or 1,746 flops, one lockup latch, 0.13% of hops over 20 um after reordering on the tree, the `scan_out` buffers at their pins (runs/014) |
 | clock tree | built; the tree stage delays clock gates whose registers arrive more than 8 ps before the ungated registers (97 gates, 167 buffers) and prints its checked figures: macros 48.4 to 70.7 ps ahead of the registers' mean at FF, fabric flops 8.3 ps from the core mean in shift (runs/014); the tree stage did not run again for runs/015; clock skew 72.7 ps and port register skew 34.2 ps in the sign-off run of runs/015 (72.8 and 35.0 ps in runs/014) |
-| timing | sign-off run of runs/015, commit f77b9e0: setup +5.0 ps at SS, hold met in every mode and corner (+6.7 ps at FF, +15.7 ps at TT, +20.2 ps at SS), no pin over the slew limit (worst 318.1 ps at SS) |
+| timing | release run of runs/016, commit ee2fa88 (the same figures as runs/015): setup +5.0 ps at SS, hold met in every mode and corner (+6.7 ps at FF, +15.7 ps at TT, +20.2 ps at SS), no pin over the slew limit (worst 318.1 ps at SS) |
 | routing | global route without overflow; detailed route to the end with no router marker: seven iterations in runs/015 (1 h 17 min, peak 41.4 GB of 47) and in runs/014 (1 h 6 min, 40.2 GB); sign-off routing, drc and lvs pass (runs/015); what takes the router's memory is not found |
 | timing ECO | `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (`make eco`), a stage of the chain to the GDS. By default it keeps every wire: SLVT swaps for setup and slower flavours for hold at FF and SS, then fill (269 and 184 cells in runs/013; 5 and none in runs/014 and none in runs/015, where the global-route stage repairs; its hold swaps also time shift clocking from runs/015). `FLOW_ECO_REROUTE=1` adds slew and hold buffers and reroutes their nets; that run had 3,399 router markers after its first iteration of 55 min and was stopped (runs/012) |
 | utilization | 53.3% of the core on the final database, within the target of 52.5% to 53.5% (`make check-targets`, runs/015; 53.7% in runs/014) |
 | power grid | M1/M2 rails, M5 to M7 straps, M8 at 12.5 um and M9 at the bump pitch; sign-off ir check: 1.49% on VDD and 1.24% on VSS at 52.8 mW, against 2.4% (runs/015) |
-| hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC and Liberty models of the five modes at SS and FF; `make views-check` holds each port within 2 ps of the flat run apart from three named limits of the model writer (output hold, reset recovery, `ahb_hwdata` setup in shift); on the final database of runs/015 all ten models are OPEN, every port within 1.19 ps outside those limits |
-| test descriptions | STIL of the chains (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; on the final netlist of runs/015 the shift through all eight chains, the reset X check and the four BIST runs pass, and `make netsim-broken` rejects each damaged input; timed shift with SDF did not finish at either corner (runs/010) and was not run again |
+| hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC and Liberty models of the five modes at SS and FF, and the table of each output's earliest clock-to-output in the flat run against the models' (up to 205.4 ps later in the models), which `doc/integration.rst` carries; `make views-check` holds each port within 2 ps of the flat run apart from three named limits of the model writer (output hold, reset recovery, `ahb_hwdata` setup in shift); on the release database (runs/016) all ten models are OPEN, every port within 1.19 ps outside those limits; the shift models have no arc at `scan_out[1]`, `[2]`, `[6]` and `[7]`, which OpenSTA does not time in shift |
+| test descriptions | STIL of the chains (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; on the final netlist of the release database (runs/016) the shift through all eight chains, the reset X check and the four BIST runs pass, and `make netsim-broken` rejects each damaged input; the timed shift with SDF (`make netsim-shift-sdf`, net delays as delayed wires and the cells in groups so that Icarus reads the SDF in minutes) was still running at FF and SS when this was written, `test_setup` passed and no failure yet (runs/016) |
 | integration notes | `doc/integration.rst` and `doc/test.rst` |
-| CI | `make ci`: function checks beside the flow to global placement, early check (now on 12 cores) and floorplan and scan targets on the stitched global placement; 13 min 25 s for `make ci` on a fresh clone of commit 0d7279d with an empty HOME, within the 20-minute aim |
+| CI | `make ci`: function checks beside the flow to global placement, early check (now on 12 cores) and floorplan and scan targets on the stitched global placement; 13 min 13 s for `make ci` on a fresh clone of commit 5f5c44a with an empty HOME (13 min 25 s on 0d7279d), within the 20-minute aim |
 
 ## Targets and results
 
-The bench and layout figures are from the full sign-off run on commit
-f77b9e0 (runs/015, SIGNOFF PASS; layout from the flow of 739ab90) unless
-another run is named. Timing is with 5% OCV, 10% on the macros and 25 ps of
+The bench and layout figures are from the release run on commit ee2fa88
+(runs/016, SIGNOFF PASS under `--release` and in the full `make signoff`;
+layout from the flow of 739ab90) unless another run is named. Timing is with 5% OCV, 10% on the macros and 25 ps of
 setup uncertainty. runs/README.rst has the table of runs, and
 runs/signoff.csv the run's recorded figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookup rate, all hits | at least 100% | 100% | `test=workload`, sign-off bench check, runs/015 |
-| miss rate per round trip | at least 95% of the depth | 100% | `test=workload`, sign-off bench check, runs/015 |
-| hit latency | at most 6 cycles | 6 | `test=workload`, sign-off bench check, runs/015 |
-| core clock at SS | 888.889 ps | WNS +5.0 ps (func and capture; every mode met), on extracted parasitics: met | sign-off slack check, runs/015, commit f77b9e0 |
-| hold at FF | met | met in every mode at FF, TT and SS (+6.7 ps at FF) | sign-off slack check, runs/015, commit f77b9e0 |
-| macro clock advance at FF | at least 40 ps | 48.4 to 70.7 ps | tree stage log, runs/014, commit 824acee (the same tree in runs/015) |
-| utilization on the routed database | 52.5% to 53.5% | 53.3% | `make check-targets` on the final database, runs/015, commit f77b9e0 |
+| lookup rate, all hits | at least 100% | 100% | `test=workload`, sign-off bench check, runs/016 |
+| miss rate per round trip | at least 95% of the depth | 100% | `test=workload`, sign-off bench check, runs/016 |
+| hit latency | at most 6 cycles | 6 | `test=workload`, sign-off bench check, runs/016 |
+| core clock at SS | 888.889 ps | WNS +5.0 ps (func and capture; every mode met), on extracted parasitics: met | sign-off slack check, runs/016, commit ee2fa88 |
+| hold at FF | met | met in every mode at FF, TT and SS (+6.7 ps at FF) | sign-off slack check, runs/016, commit ee2fa88 |
+| macro clock advance at FF | at least 40 ps | 48.4 to 70.7 ps | tree stage log of the release database, tree built at commit 824acee (runs/014; the tree stage did not run again) |
+| utilization on the routed database | 52.5% to 53.5% | 53.3% | `make check-targets` on the final database, runs/016, commit ee2fa88 |
 | outline | near 1.6:1, long side north | 287.0 x 179.4 um, 1.60 | `make check-targets` on the same database |
 | SLVT share of cells | at most 35% | 16.1% (16,246 of 100,632 cells) | `make check-targets` on the same database |
 | hold buffers | under 10% of cell area | 3.7% (7,129 cells of the hold, global-route and ECO rounds, 526.0 um2) | `make check-targets` on the same database |
 | scan chains | eight, longest within 2% of the mean, under 1% of hops over 20 um | eight, 0.04% over the mean, 0.13% of hops | `make check-targets` on the same database |
-| static IR drop | 2.4% at the workload's power | 1.49% on VDD, 1.24% on VSS at 52.8 mW | sign-off ir check, runs/015, commit f77b9e0 |
-| slew | at most 320 ps | none over (worst 318.1 ps at SS) | sign-off electrical check, runs/015, commit f77b9e0 |
+| static IR drop | 2.4% at the workload's power | 1.49% on VDD, 1.24% on VSS at 52.8 mW | sign-off ir check, runs/016, commit ee2fa88 |
+| slew | at most 320 ps | none over (worst 318.1 ps at SS) | sign-off electrical check, runs/016, commit ee2fa88 |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), the interface specification, the protocol models chapter, the verification plan, the review table, the test document with the ICL and PDL, and the integration notes |
+| `doc/` | the specification (`plan.rst`), the interface specification, the protocol models chapter, the verification plan, the review table, the test document with the ICL and PDL, the integration notes (with the output hold table that `make views` writes) and the release notes |
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `sim/` | the project's model of the `fakeram_256x128` macro |
 | `model/`, `tb/` | the reference model and the self-checking testbench |
@@ -164,6 +166,8 @@ The test command, which `.ci/run` calls after installing what it needs, is
 | `make stil` | the STIL description of the chains from the final database, into `build/test` |
 | `make signoff` | the GDS, then `signoff run signoff/atc.toml` with every check, then the project's own scripts (`make own-checks`) and the hand-off views (`make views`) |
 | `make netsim NETLIST=...` | the scan shift, reset X check and BIST simulations of a netlist |
+| `make netsim-shift-sdf` | the shift through every chain on the final netlist with the SDF of the final database at FF and SS, net delays as delayed wires of a netlist copy (outside CI and `make signoff`, three-hour limit a corner) |
+| `make views-check-damaged` | the views check on a model with one arc changed, which must fail |
 | `make ir-estimate` | a static drop estimate of a grid variant on an earlier run's routed database (outside every other target) |
 | `make model` | the Murphi protocol models (outside CI) |
 
