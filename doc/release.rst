@@ -212,7 +212,8 @@ and the test document what was not tested. In short:
   the comparison holds ``scan_en`` at 0; two mutants survive.
 * No ATPG patterns exist, so capture is not simulated, and the STIL, ICL and
   PDL have been read only by the project's own scripts.
-* The timed shift with SDF (``make netsim-shift-sdf``) was still running at
-  FF and SS when this note was written; runs/016 gives its state.
+* The timed shift with SDF (``make netsim-shift-sdf``) passed at FF and SS,
+  about two hours a corner, but Icarus takes none of the kit models' timing
+  checks, so it shows no margin (runs/016).
 * The detailed route peaks at 41.4 GB of the machine's 47 GB; what takes the
   memory was not found.

@@ -368,5 +368,8 @@ a copy of the netlist as delayed wires, and the cells are put in groups of
 300, since Icarus's lookup of SDF entries among the 900,000 children of the
 flat top took hours. Net delays to the macros' bus pins are left out, and
 COND entries stand as one plain entry at their extreme. On the release
-database both corners were still simulating when this was written, with
-``test_setup`` passed and no failure yet (runs/016).
+database both corners passed one full load and unload of every chain, with
+no mismatch and no cell out of place; ``scan_out`` changed 373.8 to 517.5 ps
+after the ``core_clk`` edge at FF and 654.9 to 858.5 ps at SS, well
+before the strobe 1 ns into the next cycle. Each corner took about two hours (runs/016). The runs check no
+setup or hold margin, since the kit models' timing checks are not taken.

@@ -158,9 +158,20 @@ estimated at hours. Three changes followed, each after a run here:
   folder of their own, side by side from 15:26: the whole cell SDF was read
   in about 15 minutes, with no SDF error.
 
-At 16:50 both runs were still simulating. Their output, flushed from the
-running processes, showed ``test_setup`` passed at both corners (the TAP
-read back ``SCAN_CONFIG`` 0b11) and no failure yet; the simulation time
-stood at 10.1 us at FF and 10.7 us at SS of the test's 18.5 us, after about
-an hour of simulation. The runs have a limit of three hours each.
+Both passed, each with one full load and unload of every chain (18.5 us of
+simulation): SS ended at 17:17 (110 min for the make target, of which
+about 15 min reading the SDF), FF at 17:25 (119 min). Each log::
+
+  test_setup: 6 TDO bits compared
+  chain 0: 1746 flops, 1774 shift cycles compared, 0 mismatches
+  ...
+  chain 7: 1745 flops, 1775 shift cycles compared, 0 mismatches
+  cells: 13963 checked at 16 cycles each, 0 out of place
+  NETSIM PASS
+
+with ``scan_out`` changing 373.8 to 517.5 ps after the ``core_clk`` edge at
+FF and 654.9 to 858.5 ps at SS, well before the next strobe (1 ns into the next 5 ns shift
+cycle); no SDF error at either corner. Left out of these runs: the timing
+checks of the kit models (Icarus takes none), the net delays to the
+macros' bus pins, and the COND entries beyond their one plain entry.
 

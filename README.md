@@ -95,7 +95,7 @@ buffers in every mode.
 | utilization | 53.3% of the core on the final database, within the target of 52.5% to 53.5% (`make check-targets`, runs/015; 53.7% in runs/014) |
 | power grid | M1/M2 rails, M5 to M7 straps, M8 at 12.5 um and M9 at the bump pitch; sign-off ir check: 1.49% on VDD and 1.24% on VSS at 52.8 mW, against 2.4% (runs/015) |
 | hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC and Liberty models of the five modes at SS and FF, and the table of each output's earliest clock-to-output in the flat run against the models' (up to 205.4 ps later in the models), which `doc/integration.rst` carries; `make views-check` holds each port within 2 ps of the flat run apart from three named limits of the model writer (output hold, reset recovery, `ahb_hwdata` setup in shift); on the release database (runs/016) all ten models are OPEN, every port within 1.19 ps outside those limits; the shift models have no arc at `scan_out[1]`, `[2]`, `[6]` and `[7]`, which OpenSTA does not time in shift |
-| test descriptions | STIL of the chains (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; on the final netlist of the release database (runs/016) the shift through all eight chains, the reset X check and the four BIST runs pass, and `make netsim-broken` rejects each damaged input; the timed shift with SDF (`make netsim-shift-sdf`, net delays as delayed wires and the cells in groups so that Icarus reads the SDF in minutes) was still running at FF and SS when this was written, `test_setup` passed and no failure yet (runs/016) |
+| test descriptions | STIL of the chains (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; on the final netlist of the release database (runs/016) the shift through all eight chains, the reset X check and the four BIST runs pass, and `make netsim-broken` rejects each damaged input; the timed shift with SDF (`make netsim-shift-sdf`, net delays as delayed wires and the cells in groups so that Icarus reads the SDF in minutes) passed at FF and SS with one full load and unload of every chain, about two hours a corner, without the kit models' timing checks (runs/016) |
 | integration notes | `doc/integration.rst` and `doc/test.rst` |
 | CI | `make ci`: function checks beside the flow to global placement, early check (now on 12 cores) and floorplan and scan targets on the stitched global placement; 13 min 13 s for `make ci` on a fresh clone of commit 5f5c44a with an empty HOME (13 min 25 s on 0d7279d), within the 20-minute aim |
 
