@@ -1,7 +1,9 @@
 // S1: picks one operation a cycle for the array pipeline and forms its
 // bucket. A DMA lookup always gets the cycle after its transfer, which keeps
 // the six-cycle latency, and the port's ready flop closes a cycle ahead when
-// another operation needs the slot. The others go in the order write and read
+// the waiting operations need more S1 slots than this cycle and the next
+// leave free; it is never closed on that account for more than two cycles in
+// a row. The others go in the order write and read
 // of the read-modify-write slot, init sweep, probe on its reserved slot,
 // retry of an entryless miss, and probe in an idle slot. Only one
 // read-modify-write is in flight, so the way slices need one hold register.
@@ -17,6 +19,7 @@ module atc_arbiter
   input  logic [5:0]                     head_func,
   input  logic [9:0]                     head_tag,
   input  logic                           head_room,
+  input  logic                           head_taken,
   output logic                           head_pop,
   output logic                           head_admit,
 
@@ -111,6 +114,12 @@ module atc_arbiter
   logic       probe_go;
   logic       retry_go;
   logic       dma_go;
+  logic [1:0] wait_count;
+  logic [1:0] free_now;
+  logic       admit_last;
+  logic       admit_forced;
+  logic       admit_if_idle;
+  logic       admit_if_taken;
   logic [1:0] read_owner;
   logic [51:0] query_page;
   logic [7:0]  query_bucket;
@@ -149,14 +158,30 @@ module atc_arbiter
   assign retry_taken = retry_go;
   assign init_grant  = init_go;
 
-  // A lookup owns the slot of the cycle after its transfer, so the port is
-  // closed for a cycle while any other request would still be waiting. A new
-  // request waits at most two cycles, because ready is decided a cycle ahead.
+  // Ready of the next cycle. A lookup owns the S1 slot of the cycle after
+  // its transfer. Each waiting request besides the DMA head needs one slot:
+  // the wants stay high in the cycle of their grant, so the request granted
+  // now is among them. This cycle's slot is free without a lookup at S1, and
+  // the next cycle's is free unless a lookup transfers at this edge, so the
+  // port stays open while the waiting requests fit in those two slots, and
+  // closes for the next cycle otherwise. After two cycles closed it opens
+  // whatever waits, and the requests still waiting take the slots of later
+  // closings. Both outcomes of the transfer are formed first, so that
+  // head_taken, which carries dma_req_valid, is at the end of the path.
+  assign wait_count     = 2'(rmw_want) + 2'(probe_want) + 2'(retry_valid);
+  assign free_now       = {1'b0, ~head_valid};
+  assign admit_forced   = ~head_admit & ~admit_last;
+  assign admit_if_idle  = admit_forced | (wait_count <= free_now + 2'd1);
+  assign admit_if_taken = admit_forced | (wait_count <= free_now);
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       head_admit <= 1'b0;
-    else
-      head_admit <= head_room & (head_valid ? ~(rmw_want | probe_want | retry_valid) : ~((rmw_want & probe_want) | (rmw_want & retry_valid) | (probe_want & retry_valid)));
+      admit_last <= 1'b0;
+    end else begin
+      head_admit <= head_room & (head_taken ? admit_if_taken : admit_if_idle);
+      admit_last <= head_admit;
+    end
   end
 
   always_comb begin

@@ -406,6 +406,7 @@ module atc_core
     .head_func         (head_func),
     .head_tag          (head_tag),
     .head_room         (head_room),
+    .head_taken        (dma_req_valid & dma_req_ready),
     .head_pop          (head_pop),
     .head_admit        (head_admit),
     .retry_valid       (retry_valid),

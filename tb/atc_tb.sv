@@ -277,6 +277,17 @@ module atc_tb;
 
   event core_sampled;
 
+  // Closures of the lookup port while a lookup is offered, the core is up,
+  // no BIST run owns the port and at most six lookups are unanswered, so that
+  // neither reset, init sweep, BIST nor answer room closes it. Only other
+  // operations taking the S1 slot are left, and for those the interface
+  // specification (DMA lookup channel) allows two cycles at a time.
+  localparam int READY_GAP_BOUND = 2;
+  int     ready_gap = 0;
+  int     ready_gap_longest = 0;
+  longint ready_gap_closed = 0;
+  longint ready_gap_offered = 0;
+
   always @(posedge core_clk) begin
     bit pin_low;
     bit quiet;
@@ -343,6 +354,25 @@ module atc_tb;
       end
       if (core_up && !ats_cpl_ready && !pin_low)
         fail("ats_cpl_ready low while the core is out of reset");
+
+      // the lookup port closes for other operations two cycles at a time
+      if (!pin_low && core_up && bist_start_cycle < 0 && dma_req_valid &&
+          model.outstanding_lookups() <= 6) begin
+        ready_gap_offered++;
+        if (dma_req_ready) begin
+          ready_gap = 0;
+        end else begin
+          ready_gap++;
+          ready_gap_closed++;
+          if (ready_gap > ready_gap_longest)
+            ready_gap_longest = ready_gap;
+          if (ready_gap == READY_GAP_BOUND + 1)
+            fail($sformatf("dma_req_ready low %0d cycles in a row with a lookup offered and %0d unanswered (bound %0d)",
+                           ready_gap, model.outstanding_lookups(), READY_GAP_BOUND));
+        end
+      end else begin
+        ready_gap = 0;
+      end
 
       // outputs hold until taken
       if (stable && prev_rsp_valid && !prev_rsp_ready &&
@@ -1391,6 +1421,8 @@ module atc_tb;
                model.completions_seen, model.completions_dropped, model.invalidations_done);
       $display("waiting lookups watched %0d, overtaken by at most %0d later answers (bound %0d)",
                waiters_watched, overtaken_most, overtaking_bound());
+      $display("lookup port closed %0d of %0d offered cycles on account of other operations, at most %0d in a row (bound %0d)",
+               ready_gap_closed, ready_gap_offered, ready_gap_longest, READY_GAP_BOUND);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors in test %s", model.errors, test_name);

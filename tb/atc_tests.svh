@@ -1290,6 +1290,88 @@
     expected.push_back(base_page);
     expect_probe_requests(11, expected, "doorbell 1 on a 64-page ring that wraps into its first page");
     wait_quiet();
+
+    check_ready_gaps();
+  endtask
+
+  // Full-rate hits while a doorbell's probes miss and their completions
+  // install: the write pass, the next install's read pass and the probe's
+  // reserved slot come together, and the lookup port may still close for at
+  // most two cycles in a row (interface specification, DMA lookup channel).
+  // The monitor fails a longer closure; this phase makes sure that the mix
+  // happened and that the port did close for it.
+  task automatic check_ready_gaps();
+    int        ROUNDS = 40;
+    int        PERIOD = 80;
+    bit [51:0] hot [$];
+    bit [51:0] page;
+    bit        stream_on;
+    longint    start;
+    longint    closed_before;
+    longint    offered_before;
+    int        requests_before;
+    int        requests;
+    int        longest_before;
+    host_latency = 2;
+    host_jitter = 8;
+    setup_function(13, 8'h00, 8);
+    for (int i = 0; i < 64; i++)
+      hot.push_back(test_page(13, 1, 5 * i));
+    for (int i = 0; i < 16; i++)
+      hot.push_back(test_page(13, 2, i));
+    warm_pages(13, hot);
+    requests_before = request_log.size();
+    closed_before = ready_gap_closed;
+    offered_before = ready_gap_offered;
+    longest_before = ready_gap_longest;
+    ready_gap_longest = 0;
+    stream_on = 1;
+    fork
+      begin
+        // a lookup offered at every edge: the queue never runs dry
+        while (stream_on) begin
+          while (lookup_queue.size() < 2)
+            lookup(13, hot[random_range(0, hot.size() - 1)]);
+          @(negedge core_clk);
+        end
+      end
+      begin
+        wait_cycles(20);
+        for (int round = 0; round < ROUNDS; round++) begin
+          // the ring is programmed again once its last doorbell was taken
+          while (doorbell_queue.size() != 0 || db_valid)
+            @(negedge core_clk);
+          start = cycle;
+          program_ring(9, 64'h0000_0060_0000_0000 + 64'(round) * 64'h10_0000, 4, 12, 13, 8);
+          ring_doorbell(9, 0);
+          wait_until(start + PERIOD);
+        end
+        wait_cycles(60);
+        stream_on = 0;
+      end
+    join
+    wait_quiet();
+    requests = 0;
+    for (int i = requests_before; i < request_log.size(); i++)
+      if (request_log[i].page >= 52'h600_0000 && request_log[i].page < 52'h600_0000 + 52'(ROUNDS) * 52'h100)
+        requests++;
+    for (int round = 0; round < ROUNDS; round++)
+      for (int i = 0; i < 8; i++) begin
+        page = 52'h600_0000 + 52'(round) * 52'h100 + 52'(i);
+        if (requests_for(13, page) != 1)
+          fail($sformatf("ready gaps: page 0x%0h of doorbell %0d sent %0d requests", page, round, requests_for(13, page)));
+      end
+    $display("ready gaps: %0d rounds, %0d probe requests, port closed %0d of %0d offered cycles, at most %0d in a row",
+             ROUNDS, requests, ready_gap_closed - closed_before, ready_gap_offered - offered_before, ready_gap_longest);
+    if (requests != 8 * ROUNDS)
+      fail($sformatf("ready gaps: %0d probe requests for %0d doorbells of eight new pages", requests, ROUNDS));
+    if (ready_gap_offered - offered_before < ROUNDS * PERIOD / 2)
+      fail($sformatf("ready gaps: only %0d offered cycles were counted", ready_gap_offered - offered_before));
+    if (ready_gap_closed - closed_before < ROUNDS)
+      fail($sformatf("ready gaps: the port closed only %0d cycles for %0d rounds of installs",
+                     ready_gap_closed - closed_before, ROUNDS));
+    if (longest_before > ready_gap_longest)
+      ready_gap_longest = longest_before;
   endtask
 
   // ------------------------------------------------------------------
