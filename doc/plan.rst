@@ -64,11 +64,16 @@ order:
 #. a retry of a miss that waited for a tracker entry
 #. a prefetch probe in a slot that nothing else wants
 
-While the init sweep runs it takes every slot that a write does not need. With a
-lookup at S1, ready closes for the next cycle if a read-modify-write, a due
-probe or a retry waits. With S1 free, it closes only if two of them wait, since
-one of them takes the free slot. A lookup is therefore held off for at most two
-cycles on this account.
+While the init sweep runs it takes every slot that a write does not need. Each
+waiting read-modify-write pass, due probe or retry needs one S1 slot, and a
+request counts as waiting in the cycle of its grant too. The slot of this cycle
+is free without a lookup at S1, and the slot of the next cycle is free unless a
+lookup transfers at this edge. Ready stays open for the next cycle while the
+waiting requests fit in those free slots, and closes otherwise. After two
+cycles closed it opens whatever waits, and the requests still waiting take the
+slots of later closings. A lookup is therefore held off for at most two cycles
+in a row on this account, for every mix of installs, invalidation scans, enable
+sweeps, retries and probes.
 
 The probe from the prefetch engine is held in a one-entry register. A counter
 reserves slot 15 of every 16 for it, where it goes ahead of retries and new
