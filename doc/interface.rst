@@ -28,7 +28,7 @@ Clocks and resets
      - 50 MHz test clock of the TAP.
    * - ``por_n``
      - in
-     - Power-on reset, active low, asynchronous. Asserts all three domain resets and also clears the request epoch and the held invalidation.
+     - Power-on reset, active low, asynchronous. Asserts all three domain resets and also clears the request epoch and the held invalidation. The epoch and the per-epoch counts start again, so the host interface must be reset with it: no completion of a request sent before it may arrive afterwards.
    * - ``core_rst_n``
      - in
      - Core domain reset, active low, asserted asynchronously, released synchronously inside the block.
@@ -43,7 +43,9 @@ The three clocks are asynchronous to each other. Each reset pin is synchronized
 to its own clock and then passes two more flops, so a domain enters reset at the
 second rising edge of its clock after the pin asserts and leaves it at the
 fourth rising edge after the pin is released. Transfers at the first two edges after the assertion
-may be accepted and are then lost, like any other transfer in flight. The exact
+may be accepted and are then lost, like any other transfer in flight, except an
+invalidation taken at those edges, which is kept and completed after the init
+sweep. The exact
 release cycle is not part of the interface, so a test must wait for the ready
 signals.
 
@@ -317,8 +319,9 @@ the two-cycle ERROR response and has no effect. Every register access waits
 for the core (``ahb_hreadyout`` low) and takes about ten ``fab_clk`` cycles.
 
 An access while the core is in reset gets an ERROR response after the usual
-round trip. An access that overlaps the start of a core reset also gets ERROR,
-and may or may not have taken effect. While the fabric domain is in reset,
+round trip. An access that the core has not answered when it enters reset also gets
+ERROR, and may or may not have taken effect; one that the core answered before
+completes normally, even if its data phase ends after the pin asserts. While the fabric domain is in reset,
 ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and no transfer is accepted.
 The AHB master must not start a transfer to the block before the fourth
 rising edge of ``fab_clk`` after ``fab_rst_n`` rises, because the slave is still
@@ -418,8 +421,15 @@ eight ways, replaced by tree pseudo-LRU. The outcomes are:
 * function not enabled: ``DISABLED``.
 * hit: ``OK`` with the stored translation.
 * miss, with a request for (f, P) already outstanding (stale or not) or a
-  completion for (f, P) received in the last few cycles: the lookup waits for
-  that answer and no new request is sent. A stale request is sent again, so the
+  completion for (f, P) not yet out of the install buffer: the lookup waits for
+  that answer and no new request is sent. For an error completion, which is
+  never installed, this covers lookups accepted up to 5 cycles after its
+  transfer when no completion ahead of it waits to be installed, and up to
+  5 + 10 x (n + 1) cycles with n completions ahead of it still to be installed,
+  since completions enter the install buffer in order and each install takes
+  one read-modify-write of at most 10 cycles; n is at most ``TRACKER_DEPTH`` + 3,
+  so the window is at most 205 cycles at depth 16. A lookup accepted later sends
+  a new request. A stale request is sent again, so the
   waiter gets an answer given after the invalidation.
 * miss otherwise: a tracker entry is allocated and an ``ats_req`` is sent. When
   every entry is busy, the lookup waits in order for a free entry and then
@@ -439,8 +449,10 @@ enabled; otherwise it is accepted and ignored. The prefetch engine covers the
 descriptors h to h + d - 1, where d is the smaller of the depth and the ring
 size, with indices taken modulo the ring size. If the ring
 has run state and the last prefetched index lies in that window, it starts after
-the last prefetched index instead. For each page touched by the descriptors in
-that order it sends one probe through the lookup pipeline. Where the window
+the last prefetched index instead. Descriptor i takes the
+stride's bytes from base + i x stride. For each page that holds a byte of the
+window's descriptors, in the order of the descriptors, it sends one probe
+through the lookup pipeline. Where the window
 wraps and a page is touched at both of its ends, that page gets one probe, in
 the first part of the window. A probe that hits, or
 that matches an outstanding request, does nothing more. A probe that misses sends
@@ -463,7 +475,7 @@ Requests that meet
    * - two lookups of one page that both wait for a free tracker entry
      - the first sends a request. When the second gets a free entry it passes through the lookup pipeline again: it hits if the first's translation is installed by then, joins the first request if that is still outstanding or its completion is within its install window, and otherwise sends its own request
    * - lookup of a page whose completion has just been accepted and whose install has not reached the array
-     - answered from the completion's data, with no new request
+     - answered from the completion's data, or from the array if it still holds an earlier translation of the page, with no new request
    * - invalidation accepted while a request for an overlapping page is outstanding
      - the request's entry becomes stale; its completion is dropped and the request sent again; waiters get the new answer
    * - completion accepted in the same cycle as an overlapping invalidation

@@ -509,10 +509,17 @@ Tracker depth
 ~~~~~~~~~~~~~
 
 Tracker depth moves area most, and miss throughput is the depth per host round
-trip. With the testbench host answering 256 cycles after each request, an entry
-is held for about 260 cycles, so 16 entries complete about 15.8 misses per 256
-cycles (estimate). The miss-rate goal is normalized to the depth, so any depth
-from 16 to 48 meets it. The plan set the depth to the value whose count comes
+trip while the installs keep up. With the testbench host answering 256 cycles
+after each request, an entry is held for about 260 cycles, so 16 entries
+complete about 15.8 misses per 256 cycles (estimate). Installs cap the miss
+rate at about one per 7 cycles, whatever the depth: a completion leaves its
+entry only as the install buffer drains, and one read-modify-write is in flight
+at a time (6 cycles on an idle pipeline). At the testbench's 256-cycle round
+trip the miss-rate goal of 95% of the depth therefore holds only up to the
+depth whose 95% reaches that ceiling of about 36 to 39 misses per 256 cycles.
+The workload run gave 97% at depth 32, 96% at depth 40 and 76% at depth 48
+(run record "Lookup port closure bound"). A larger depth helps only with a
+longer round trip. The plan set the depth to the value whose count comes
 nearest 50,000 placed cells. Both synthesized depths are far above that, so
 ``TRACKER_DEPTH`` is 16, set in ``atc_pkg`` and nowhere else.
 
