@@ -224,7 +224,9 @@ E1 to E6). Protocol cases are the directed sequences written out in
        function. The quarter rule. AHB writes to a ring while its doorbells
        stream in. A whole-ring window of a 64-page ring that starts in the
        first page and wraps back into it, with the other pages warm and an
-       error answer for the first: exactly one request.
+       error answer for the first: exactly one request. Full-rate hits while
+       40 doorbells, one each 80 cycles or more, send probes that miss and
+       install (see Lookup port closures).
      - 17
      -
    * - ``+test=core_reset``
@@ -313,9 +315,10 @@ Results
 
 The twelve runs were built and run by the sign-off command's bench check
 (Verilator 5.046) in ``signoff run signoff/atc.toml --only
-lock,design,bench,coverage,mutants -j 3``, the command of ``make function``
-with three jobs, on the RTL and bench of commit 065478a. Times are the wall
-time of each run on the shared machine.
+lock,design,bench,coverage,mutants -j 8``, the command of ``make function``
+with eight jobs, on the RTL and bench of commit b19acff. Times are the wall
+time of each run on the shared machine, with the layout flow running beside
+them.
 
 .. list-table::
    :header-rows: 1
@@ -325,55 +328,55 @@ time of each run on the shared machine.
      - wall time (s)
      - result
    * - ``workload``
-     - 11
-     - 0.26
+     - 12
+     - 0.66
      - pass (lookup rate 100%, miss rate 100%, hit latency 6 cycles)
    * - ``inval``
      - 13
-     - 0.27
+     - 0.42
      - pass
    * - ``disable``
      - 34
-     - 0.86
+     - 1.42
      - pass
    * - ``tracker``
      - 9
-     - 0.31
+     - 0.53
      - pass
    * - ``replace``
-     - 41
-     - 1.43
+     - 43
+     - 2.42
      - pass
    * - ``prefetch``
-     - 8
-     - 0.16
+     - 14
+     - 0.63
      - pass
    * - ``core_reset``
      - 5
-     - 0.13
+     - 0.29
      - pass
    * - ``fab_reset``
      - 3
-     - 0.07
+     - 0.17
      - pass
    * - ``tap``
      - 31
-     - 0.59
+     - 0.93
      - pass
    * - ``por``
      - 6
-     - 0.11
+     - 0.30
      - pass
    * - ``bist_fault``
      - 21
-     - 0.41
+     - 1.10
      - pass
    * - ``random``
      - 16
-     - 0.41
+     - 0.69
      - pass
 
-The runs take 5.0 s together, inside the 40-second budget.
+The runs take 9.6 s together, inside the 40-second budget.
 
 Install wait
 ------------
@@ -492,6 +495,62 @@ until the run stops.
 The figures for the RTL are from the run named in Results above. The failing
 line is the same in the sign-off command's own run of this mutant (number 8
 of its draw) and in ``make -C formal pending-broken``.
+
+Lookup port closures
+--------------------
+
+The interface specification (section DMA lookup channel) lets
+``dma_req_ready`` drop for up to two cycles at a time while other operations
+take the pipeline slot. The monitor counts the cycles in which a lookup is
+offered and ``dma_req_ready`` is low while the core is up, no BIST run owns the
+port and at most six lookups are unanswered, so that neither reset, init
+sweep, BIST nor answer room is the reason, and fails the third such cycle in a
+row. It runs in every run, and each run prints its count and longest closure.
+
+The ``prefetch`` run ends with a phase that brings the three kinds of request
+together. Function 13 has a range of 256 buckets with 80 warm pages, and a
+lookup of one of them is offered at every edge. Ring 9 (4 KB stride, depth 8)
+is programmed with a new base and rung at head 0 forty times, each once its
+last doorbell was taken and at least 80 cycles after the last, and the host
+answers 2 to 10 cycles after each request. Each doorbell's eight probes miss,
+so the write pass of one install, the read pass of the next and the probe's
+reserved slot meet while the hits stream. The phase fails unless each of the
+320 probe pages sent exactly one request, at least 1,600 offered cycles were
+counted and the port closed at least once a round.
+
+``make -C formal ready-gap`` proves the bound at the arbiter for every
+sequence of its inputs (``formal/ready_gap_check.sv``, k-induction): the
+admission flop is never low for a third cycle in a row when the answer room
+was there. ``dma_req_ready`` is that flop gated by the reset, init and BIST
+flops alone. The proof does not cover the answer room, which the bench checks
+through the six-lookup condition.
+
+``formal/ready_gap_before.patch`` puts back the admission rule that counted
+the request granted in the current cycle as still waiting and did not see the
+transfer at the edge. ``make -C formal ready-gap-broken`` runs the
+``prefetch`` run on it and ``make -C formal ready-gap-before`` the property;
+both must fail, and both are in ``make -C formal broken``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - arbiter
+     - ``prefetch`` run
+     - property
+   * - RTL as it is
+     - passes: 937 of 5,119 offered cycles closed in the phase, at most 2 in a
+       row, 320 probe requests; no other run closes the port more than once
+       in a row
+     - proved by k-induction
+   * - admission rule before the mend
+     - fails: ``dma_req_ready low 3 cycles in a row with a lookup offered and
+       4 unanswered (bound 2)``, at cycle 10782
+     - fails at step 3
+
+The figures for the RTL are from the run named in Results above; the failing
+line and step are from ``make -C formal ready-gap-broken ready-gap-before``
+on commit 5632939.
 
 Mutants
 -------
