@@ -547,10 +547,20 @@ both must fail, and both are in ``make -C formal broken``.
      - fails: ``dma_req_ready low 3 cycles in a row with a lookup offered and
        4 unanswered (bound 2)``, at cycle 10782
      - fails at step 3
+   * - the opening after two closed cycles removed (``admit_forced`` tied
+       low)
+     - passes, and so do ``workload``, ``inval``, ``tracker``, ``replace`` and
+       ``random`` with seeds 1 to 3: no run brings three waiting requests
+       after two closed cycles while at most six lookups are unanswered
+     - fails at step 3
 
 The figures for the RTL are from the run named in Results above; the failing
 line and step are from ``make -C formal ready-gap-broken ready-gap-before``
-on commit 5632939.
+on commit 5632939. The third row is a probe run by hand on the same commit:
+the bench built from a copy of the RTL with that one change, and the
+property's bounded check on it. Only the proof kills that change, so it is a
+weakness of the bench: a draw of the sign-off command's mutants check that
+falls on that term would survive.
 
 Mutants
 -------
