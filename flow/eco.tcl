@@ -77,6 +77,88 @@ for {set round 1} {$round <= 16} {incr round} {
   if {$round_swaps == 0} break
 }
 
+# Setup by a later capture clock
+# The ports' budgets count from the registers' mean clock arrival, and the
+# ungated registers sit about 110 ps before it at SS, so a host input path
+# that threshold swaps cannot mend (its cells are SLVT already) may still
+# miss. Its capture register's clock buffer then goes to the next slower
+# flavour of the same layout (L to R, SLVT to L), first the leaf and then
+# the buffer that drives it, which makes every register on that branch
+# clocked a few ps later. A swap stands only if the worst setup slack at SS
+# is not worse, no more endpoints are under the setup target, and hold at
+# both corners keeps its margin or is no worse than before.
+proc clock_driver {inst} {
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL"} { return "NULL" }
+  set net [$clock_iterm getNet]
+  if {$net eq "NULL"} { return "NULL" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return "NULL"
+}
+
+proc buffer_in_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { return [$other getInst] }
+    }
+  }
+  return "NULL"
+}
+
+proc setup_state {target} {
+  return [list [sta::worst_slack -max] [llength [failing_paths max slow $target]]]
+}
+
+set clock_hold_margin 5.0
+set clock_slower {SL L L R}
+set clock_swapped {}
+set clock_tried {}
+foreach path [failing_paths max slow 0.0] {
+  set endpoint_iterm [sta::sta_to_db_pin [lindex $path 0]]
+  if {$endpoint_iterm eq "NULL"} continue
+  set buffer [clock_driver [$endpoint_iterm getInst]]
+  for {set level 0} {$level < 2 && $buffer ne "NULL"} {incr level} {
+    set name [$buffer getName]
+    set master [[$buffer getMaster] getName]
+    if {[dict exists $clock_tried $name]} {
+      set buffer [buffer_in_driver $buffer]
+      continue
+    }
+    dict set clock_tried $name 1
+    if {![regexp {^(BUF[^_]*)_ASAP7_75t_(SL|L)$} $master -> base flavour]} break
+    set twin [get_lib_cells -quiet */${base}_ASAP7_75t_[dict get $clock_slower $flavour]]
+    if {[llength $twin] == 0} break
+    lassign [setup_state $setup_target] worst_before count_before
+    set hold_before [sta::worst_slack -min]
+    set endpoint_before [get_property [lindex $path 0] slack_max]
+    replace_cell $name [lindex $twin 0]
+    lassign [setup_state $setup_target] worst_after count_after
+    set hold_after [sta::worst_slack -min]
+    set endpoint_after [get_property [lindex $path 0] slack_max]
+    set keep [expr {$endpoint_after > $endpoint_before && $worst_after >= $worst_before - 0.01
+                    && $count_after <= $count_before
+                    && ($hold_after >= $clock_hold_margin || $hold_after >= $hold_before - 0.01)}]
+    puts [format "clock swap %s %s: endpoint %s %.1f to %.1f ps, worst setup %.1f to %.1f ps, %d to %d under the target, hold %.1f to %.1f ps: %s" \
+            $name $master [get_full_name [lindex $path 0]] $endpoint_before $endpoint_after \
+            $worst_before $worst_after $count_before $count_after $hold_before $hold_after \
+            [expr {$keep ? "kept" : "undone"}]]
+    if {$keep} {
+      dict set clock_swapped $name $master
+    } else {
+      replace_cell $name [lindex [get_lib_cells */$master] 0]
+      break
+    }
+    if {$endpoint_after >= $setup_target} break
+    set buffer [buffer_in_driver $buffer]
+  }
+}
+puts "setup: [dict size $clock_swapped] clock buffers swapped to a slower flavour"
+
 # Shift paths
 # Hold is mended for shift in the same pass: scan_en is released, so that
 # each flop's SI is timed from the previous flop, and the scan inputs get the
