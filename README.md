@@ -9,15 +9,35 @@ and descriptor rings over AHB-Lite. The block is one flat design on ASAP7 at
 1.125 GHz with nine `fakeram_256x128` macros, full scan, clock gating, an
 IEEE 1149.1 TAP and an at-speed March C- BIST of all nine macros.
 
-![final database of release 1.0.1](runs/layout_final.png)
+![final database of the current RTL](runs/layout_final.png)
 
-The picture shows the final database of release 1.0.1 (runs/017, `make
+The picture shows the final database of the current RTL (runs/018, `make
 build/flow/6_final.png`): macros in blue at the south, clock buffers in
 magenta, hold buffers in cyan, other cells in green, the M8 straps across and
 the M9 straps drawn solid in red, each column a bundle of five. Signal wires
 are not drawn.
 
 ## Status
+
+The RTL has changed once since release 1.0.1: the arbiter's admission flop,
+which drives `dma_req_ready`, counts the waiting requests against the free
+S1 slots of this cycle and the next and opens after two closed cycles, so
+that the lookup port closes for other operations at most two cycles in a row
+as the interface specification says (commit b19acff; before, a write pass,
+the next install's read pass and a due probe held it low for three or four
+cycles). The bench fails a longer closure, the `prefetch` run drives that mix
+under full-rate hits, and `make formal` proves the bound at the arbiter
+(runs/018). The layout was built anew from that RTL (runs/018, commit
+5451698 for the flow, whose ECO stage now also swaps a capture clock buffer
+to a slower flavour where a host input path stays short):
+the final database has setup +4.3 ps at SS and hold +3.0 ps at FF in the
+flow's report, own checks and views pass on it (runs/018), and
+`signoff run signoff/atc.toml` on it had passed its first 23 checks, the
+slack check among them, when this text was written; its verdict is in
+runs/018 once the run ends.
+Release 1.0.1 (below) remains the last release: no `--release` run was made
+of the new layout, and the integration notes and their output hold table
+still give the figures of release 1.0.1's database.
 
 Release 1.0.1 is made on commit 7721b78 (runs/017): `signoff run signoff/atc.toml --release`
 on a clean checkout gave SIGNOFF PASS with 29 checks passed and the record
@@ -104,22 +124,22 @@ buffers in every mode.
 |---|---|
 | specification, interface specification, review table | written; each review row names the run or model that covers it |
 | Murphi protocol models | pass, and each fix turned off gives its counterexample (`make model`, `make -C murphi broken`) |
-| RTL | complete, frozen at 8a00402 with two changes after it at 58b41f1 (register bridge, install buffer grant), `TRACKER_DEPTH` 16 from the first synthesis count (runs/001) |
-| testbench | all twelve runs pass on the RTL and, from three random starts and from all ones, on the synthesis netlist and the final netlist (sign-off gatesim, runs/017); the `tracker` run fills every answer slot and the bench bounds how many later answers pass a queued waiting answer |
+| RTL | complete, frozen at 8a00402 with two changes after it at 58b41f1 (register bridge, install buffer grant) and one at b19acff (the lookup port's admission rule, runs/018), `TRACKER_DEPTH` 16 from the first synthesis count (runs/001) |
+| testbench | all twelve runs pass on the RTL and, from three random starts and from all ones, on the synthesis netlist and the final netlist (sign-off gatesim, runs/017); the `tracker` run fills every answer slot and the bench bounds how many later answers pass a queued waiting answer; the bench fails a lookup port closure of more than two cycles in a row, and the `prefetch` run ends with full-rate hits while probes miss and install (runs/018); `make formal` proves that bound at the arbiter |
 | mutants | 30 of 30 caught, 2 more proved equivalent by the check, 19 of 20 in control logic, in the release run of runs/017 (bar 26; bar 14 in control logic), in CI; the surviving `start_q` mutant is proved equivalent (`make formal`) |
 | coverage | 99.4% of lines and 99.6% of branches (bar 90%), in CI |
 | outline | 287.0 x 179.4 um, 1.60:1, long side north, from the routed area of the first pass |
-| scan | eight chains of 1,745 or 1,746 flops, one lockup latch, 0.13% of hops over 20 um after reordering on the tree, the `scan_out` buffers at their pins (runs/014) |
+| scan | eight chains of 1,745 or 1,746 flops, one lockup latch, 0.13% of hops over 20 um after reordering on the tree (runs/018), the `scan_out` buffers at their pins (runs/014) |
 | clock tree | built; the tree stage delays clock gates whose registers arrive more than 8 ps before the ungated registers (97 gates, 167 buffers) and prints its checked figures: macros 48.4 to 70.7 ps ahead of the registers' mean at FF, fabric flops 8.3 ps from the core mean in shift (runs/014, and the same in the rebuild of runs/017); clock skew 72.5 ps and port register skew 34.2 ps in the release run of runs/017 (72.7 and 34.2 ps in runs/015) |
 | timing | release runs of runs/017, commit 7721b78: setup +5.0 ps at SS, hold met in every mode and corner (+6.6 ps at FF), no pin over the slew limit (worst 313.6 ps at SS) |
 | routing | global route without overflow; detailed route to the end with no router marker: seven iterations in runs/015 (1 h 17 min, peak 41.4 GB of 47) and in runs/014 (1 h 6 min, 40.2 GB); sign-off routing, drc and lvs pass (runs/015); what takes the router's memory is not found |
-| timing ECO | `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (`make eco`), a stage of the chain to the GDS. By default it keeps every wire: SLVT swaps for setup and slower flavours for hold at FF and SS, then fill (269 and 184 cells in runs/013; 5 and none in runs/014 and none in runs/015, where the global-route stage repairs; its hold swaps also time shift clocking from runs/015). `FLOW_ECO_REROUTE=1` adds slew and hold buffers and reroutes their nets; that run had 3,399 router markers after its first iteration of 55 min and was stopped (runs/012) |
-| utilization | 53.3% of the core on the final database, within the target of 52.5% to 53.5% (`make check-targets`, runs/015; 53.7% in runs/014) |
+| timing ECO | `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (`make eco`), a stage of the chain to the GDS. By default it keeps every wire: SLVT swaps for setup, then a capture clock buffer swapped to a slower flavour where a setup path still misses (one leaf buffer in runs/018, after 41 SLVT swaps; 28 hold swaps), and slower flavours for hold at FF and SS, then fill (269 and 184 cells in runs/013; 5 and none in runs/014 and none in runs/015, where the global-route stage repairs; its hold swaps also time shift clocking from runs/015). `FLOW_ECO_REROUTE=1` adds slew and hold buffers and reroutes their nets; that run had 3,399 router markers after its first iteration of 55 min and was stopped (runs/012) |
+| utilization | 53.4% of the core on the final database, within the target of 52.5% to 53.5% (`make check-targets`, runs/018; 53.3% in runs/015 and runs/017) |
 | power grid | M1/M2 rails, M5 to M7 straps, M8 at 12.5 um and M9 at the bump pitch, each M9 strap made five 2 um straps on the routed database (`flow/straps.tcl`); sign-off ir check fed at the bumps, each over a 16 um pad: 1.41% on VDD and 1.14% on VSS at 52.8 mW, against 2.4% (runs/017); one point a bump reads 3.02% on VDD |
 | hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC, Liberty models of the five modes at SS and FF and a min model beside each for hold, and the table of each output's earliest clock-to-output in the flat run against the min models', which `doc/integration.rst` carries; `make views-check` holds each port within 2 ps of the flat run, hold on the min models, and `scripts/views/model_limits` has no row; on the release database (runs/017) all ten models PASS, setup within 1.19 ps and hold on the min models within 0.48 ps; the shift models have every arc |
-| test descriptions | STIL of the chains with 508 stuck-at patterns (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; on the final netlist (runs/017) the shift through all eight chains, the reset X check, the four BIST runs and the capture patterns pass, and `make netsim-broken` rejects each damaged input; the timed shift with SDF (`make netsim-shift-sdf`) passed at FF and SS on the layout of release 1.0, without the kit models' timing checks (runs/016), and was not run again |
+| test descriptions | STIL of the chains with 508 stuck-at patterns (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; on the final netlist (runs/018, and runs/017 for release 1.0.1) the shift through all eight chains, the reset X check, the four BIST runs and the capture patterns pass, and `make netsim-broken` rejects each damaged input; the timed shift with SDF (`make netsim-shift-sdf`) passed at FF and SS on the layout of release 1.0, without the kit models' timing checks (runs/016), and was not run again |
 | integration notes | `doc/integration.rst` and `doc/test.rst` |
-| CI | `make ci`: function checks beside the flow to global placement, early check (on 12 cores), floorplan and scan targets on the stitched global placement, and `make gate-case`; 16 min 15 s for `make ci` on a fresh clone of commit 7721b78 with an empty HOME, while the release runs shared the machine (13 min 13 s on commit 5f5c44a, idle), within the 20-minute aim |
+| CI | `make ci`: function checks beside the flow to global placement, early check (on 12 cores), floorplan and scan targets on the stitched global placement, and `make gate-case`; 15 min 0 s for `.ci/run` on a fresh clone of commit 249edc6 with an empty HOME while the detailed route shared the machine (runs/018), 16 min 15 s on commit 7721b78 beside the release runs (13 min 13 s on commit 5f5c44a, idle), within the 20-minute aim |
 
 ## Targets and results
 
@@ -159,7 +179,7 @@ runs/signoff.csv the run's recorded figures.
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tests/` | test inputs written by the project, and the smallest case of the timer's fault on a clock gate held open |
-| `formal/` | the equivalence proof of a mutant and the mutants' failing runs |
+| `formal/` | the equivalence proof of a mutant, the proof of the lookup port's closure bound, and the failing runs of the mutants and of the admission rule before its mend |
 
 ## Tools
 
@@ -192,7 +212,7 @@ The test command, which `.ci/run` calls after installing what it needs, is
 | `make views-check-damaged` | the views check on a model with one arc changed and on a min model with one arc made later, each of which must fail |
 | `make netsim-capture`, `make netsim-capture-broken` | the STIL's stuck-at patterns on the final netlist against the synthesis netlist, and three damaged inputs that must fail |
 | `make gate-case`, `make gate-timing`, `make gate-timing-broken` | the timer's fault on a clock gate held open, in two flops; every scan input timed in shift by the project's sessions and the flow's hold reading; the shift constraints read as written, which must fail |
-| `make formal`, `make formal-broken` | the equivalence proof of the surviving `start_q` mutant, and the runs that must fail with the two mutants that survived release 1.0 |
+| `make formal`, `make formal-broken` | the equivalence proof of the surviving `start_q` mutant and the proof of the lookup port's closure bound at the arbiter; the runs that must fail with the two mutants that survived release 1.0, and the bench run and the bounded proof that must fail on the arbiter's admission rule before its mend |
 | `make bump-sites` | the bump sites of the ir check, written into `signoff/` from the final database |
 | `make ir-estimate` | a static drop estimate of a grid variant on an earlier run's routed database (outside every other target) |
 | `make model` | the Murphi protocol models (outside CI) |
