@@ -160,3 +160,27 @@ swapped the leaf buffer ``clkbuf_leaf_375_core_clk_regs`` from
 ``BUFx8_ASAP7_75t_L`` to the RVT twin: ``u_inv.inv_mask[43]`` from -2.0 to
 +6.0 ps, the worst setup from -2.0 to +3.4 ps, hold unchanged at -2.4 ps.
 The hold rounds swapped 28 cells to slower flavours. No wire moved.
+
+Own checks and views
+--------------------
+
+``make own-checks`` on the final database, beside the sign-off run (27 min,
+all passed): the STIL of eight chains (1,746 or 1,745 cells, one lockup
+latch); the shift through all eight chains with 0 mismatches, the reset X
+check and the four BIST runs on the final netlist, and every damaged input
+of ``make netsim-broken`` failed as it must; the capture patterns, 508 of
+them, on the final netlist against the synthesis netlist: 6,896,713 bits
+compared, 293,519 masked (macro read data), 0 differ, 0 unknown, and the
+three damaged inputs failed as they must; ``make check-targets``: all met
+(utilization 53.4%, SLVT 14.66% of 100,820 cells, hold buffers 3.47% of the
+cell area, 0.13% of scan hops over 20 um); ``make gate-case``,
+``make gate-timing`` (0 of 13,964 scan inputs untimed in both readings) and
+``make gate-timing-broken`` (10,286 untimed, failed as it must); ``make
+formal`` (``prefetch-start`` and ``ready-gap`` proved) and ``make
+formal-broken`` (all four failed as they must).
+
+``make views`` (28 min): all ten models PASS in the views check, setup
+within 1.173 ps of the flat run and hold on the min models within 0.499 ps;
+the LEF read back with 521 pins. The tree stage's figures on this layout:
+macros 51.6 to 73.2 ps ahead of the registers' mean at FF, fabric flops
+6.0 ps from the core mean in shift, 44 clock gates delayed with 69 buffers.
