@@ -184,3 +184,56 @@ within 1.173 ps of the flat run and hold on the min models within 0.499 ps;
 the LEF read back with 521 pins. The tree stage's figures on this layout:
 macros 51.6 to 73.2 ps ahead of the registers' mean at FF, fabric flops
 6.0 ps from the core mean in shift, 44 clock gates delayed with 69 buffers.
+
+Sign-off
+--------
+
+``signoff run signoff/atc.toml -j 8 --record`` on the final database of this
+layout (commit 5451698; 1 h 42 min, beside the own checks and views)::
+
+  SIGNOFF FAIL atc (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The one failure, in every mode::
+
+  fail slew/func/TT: 61.512 ps (at most 60), u_core.u_tracker.g_key[14].key_page[3]$_DFF_P_/CLK; 1 of 14066 pins over
+
+The pin is the farthest of the ten registers on ``clkbuf_3_3_0`` of the
+``g_key[14]`` gate's branch (``BUFx12_ASAP7_75t_L``), the same cells before
+and after the ECO stage. The flow's tree stage and repairs read only the SS
+and FF views, and the sign-off clock slew limit is read at TT. The row stands
+in ``signoff/pending``; no fix was run in this session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this run
+     - release 1.0.1 (runs/017)
+   * - setup at SS
+     - +4.3 ps (func, capture, bist)
+     - +5.0 ps
+   * - hold
+     - +0.3 ps at FF (func, capture), every mode and corner met
+     - +6.6 ps
+   * - worst data slew
+     - 313.7 ps at SS
+     - 313.6 ps
+   * - clock slew at TT
+     - 61.5 ps, one pin over 60
+     - met
+   * - clock skew, port register skew
+     - 90.1 ps, 24.4 ps
+     - 72.5 ps, 34.2 ps
+   * - static drop at the bumps (position a)
+     - 1.44% VDD, 1.16% VSS at 52.83 mW
+     - 1.41%, 1.14% at 52.75 mW
+   * - wire, utilization
+     - 904,295 um, 53.4%
+     - 878,129 um, 53.3%
+   * - mutants
+     - 30 of 30 (2 more equivalent), 19 of 20 in control logic
+     - the same
+
+``runs/signoff.csv`` was renewed by ``--record`` from this run. No
+``--release`` run was made of this layout, so release 1.0.1 remains the last
+release.

@@ -301,3 +301,12 @@ Runs
      - none
      - 0 router markers, route 1 h 12 min, peak 39.4 GB; drc, lvs, routing pass
      - drop 1.41% VDD, 1.14% VSS fed at the bumps (16 um pads); worst slew 313.6 ps; views PASS in all ten models
+   * - lookup port closure bound: arbiter mend, new layout, ECO clock swap (runs/018)
+     - 5451698 (RTL of b19acff)
+     - final database and GDS; ``signoff run``: SIGNOFF FAIL, 27 passed, clocks failed on one clock pin at TT (61.5 ps against 60, pending); own checks and views pass
+     - +4.3 (func, capture and bist, SS)
+     - 0
+     - +0.3 (FF, every mode met)
+     - none
+     - 0 router markers, route 1 h 19 min, peak 40.9 GB; drc, lvs, routing pass
+     - drop 1.44% VDD, 1.16% VSS at the bumps; worst slew 313.7 ps; views PASS in all ten models

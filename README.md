@@ -30,11 +30,15 @@ under full-rate hits, and `make formal` proves the bound at the arbiter
 (runs/018). The layout was built anew from that RTL (runs/018, commit
 5451698 for the flow, whose ECO stage now also swaps a capture clock buffer
 to a slower flavour where a host input path stays short):
-the final database has setup +4.3 ps at SS and hold +3.0 ps at FF in the
-flow's report, own checks and views pass on it (runs/018), and
-`signoff run signoff/atc.toml` on it had passed its first 23 checks, the
-slack check among them, when this text was written; its verdict is in
-runs/018 once the run ends.
+`signoff run signoff/atc.toml` on it gave SIGNOFF FAIL with 27 checks
+passed and one failed: the clock slew at TT, one clock pin of 14,066 at
+61.5 ps against 60 ps, on a branch that the ECO stage did not touch. It
+stands in `signoff/pending` with its cause and next fix, so this layout is
+not signed off. Setup is +4.3 ps at SS and hold is met in every mode and
+corner (+0.3 ps at FF), no data pin is over the slew limit, routing, drc,
+lvs, gatesim, equiv, crossings and the rest pass, and the drop is 1.44% on
+VDD and 1.16% on VSS at 52.8 mW fed at the bumps. `make own-checks` and
+`make views` pass on it (all ten models PASS).
 Release 1.0.1 (below) remains the last release: no `--release` run was made
 of the new layout, and the integration notes and their output hold table
 still give the figures of release 1.0.1's database.
@@ -51,7 +55,7 @@ database, which makes each M9 strap a bundle of five 2 um straps; setup
 +5.0 ps at SS, hold met in every mode and corner (+6.6 ps at FF), no pin
 over the slew limit (worst 313.6 ps at SS against 320 ps), and clocks,
 routing, drc, lvs, crossings, gatesim, equiv and the rest pass;
-`signoff/pending` is empty. Release 1.0 was signed off on commit ee2fa88
+`signoff/pending` was empty at that release. Release 1.0 was signed off on commit ee2fa88
 (runs/016). `doc/release.rst` lists the deliverables of both, how to rebuild
 each, the tools and what stays open.
 
@@ -125,44 +129,48 @@ buffers in every mode.
 | specification, interface specification, review table | written; each review row names the run or model that covers it |
 | Murphi protocol models | pass, and each fix turned off gives its counterexample (`make model`, `make -C murphi broken`) |
 | RTL | complete, frozen at 8a00402 with two changes after it at 58b41f1 (register bridge, install buffer grant) and one at b19acff (the lookup port's admission rule, runs/018), `TRACKER_DEPTH` 16 from the first synthesis count (runs/001) |
-| testbench | all twelve runs pass on the RTL and, from three random starts and from all ones, on the synthesis netlist and the final netlist (sign-off gatesim, runs/017); the `tracker` run fills every answer slot and the bench bounds how many later answers pass a queued waiting answer; the bench fails a lookup port closure of more than two cycles in a row, and the `prefetch` run ends with full-rate hits while probes miss and install (runs/018); `make formal` proves that bound at the arbiter |
-| mutants | 30 of 30 caught, 2 more proved equivalent by the check, 19 of 20 in control logic, in the release run of runs/017 (bar 26; bar 14 in control logic), in CI; the surviving `start_q` mutant is proved equivalent (`make formal`) |
+| testbench | all twelve runs pass on the RTL and, from three random starts and from all ones, on the synthesis netlist and the final netlist (sign-off gatesim, runs/018 and runs/017); the `tracker` run fills every answer slot and the bench bounds how many later answers pass a queued waiting answer; the bench fails a lookup port closure of more than two cycles in a row, and the `prefetch` run ends with full-rate hits while probes miss and install (runs/018); `make formal` proves that bound at the arbiter |
+| mutants | 30 of 30 caught, 2 more proved equivalent by the check, 19 of 20 in control logic, in the sign-off run of runs/018 and the release run of runs/017 (bar 26; bar 14 in control logic), in CI; the surviving `start_q` mutant is proved equivalent (`make formal`) |
 | coverage | 99.4% of lines and 99.6% of branches (bar 90%), in CI |
 | outline | 287.0 x 179.4 um, 1.60:1, long side north, from the routed area of the first pass |
 | scan | eight chains of 1,745 or 1,746 flops, one lockup latch, 0.13% of hops over 20 um after reordering on the tree (runs/018), the `scan_out` buffers at their pins (runs/014) |
-| clock tree | built; the tree stage delays clock gates whose registers arrive more than 8 ps before the ungated registers (97 gates, 167 buffers) and prints its checked figures: macros 48.4 to 70.7 ps ahead of the registers' mean at FF, fabric flops 8.3 ps from the core mean in shift (runs/014, and the same in the rebuild of runs/017); clock skew 72.5 ps and port register skew 34.2 ps in the release run of runs/017 (72.7 and 34.2 ps in runs/015) |
-| timing | release runs of runs/017, commit 7721b78: setup +5.0 ps at SS, hold met in every mode and corner (+6.6 ps at FF), no pin over the slew limit (worst 313.6 ps at SS) |
-| routing | global route without overflow; detailed route to the end with no router marker: seven iterations in runs/015 (1 h 17 min, peak 41.4 GB of 47) and in runs/014 (1 h 6 min, 40.2 GB); sign-off routing, drc and lvs pass (runs/015); what takes the router's memory is not found |
+| clock tree | built; the tree stage delays clock gates whose registers arrive more than 8 ps before the ungated registers (97 gates, 167 buffers) and prints its checked figures: macros 48.4 to 70.7 ps ahead of the registers' mean at FF, fabric flops 8.3 ps from the core mean in shift (runs/014, and the same in the rebuild of runs/017); clock skew 90.1 ps and port register skew 24.4 ps in the sign-off run of runs/018 (72.5 and 34.2 ps in the release run of runs/017); on that layout macros 51.6 to 73.2 ps ahead at FF and 44 gates delayed with 69 buffers |
+| timing | sign-off run of runs/018 on the layout of the current RTL: setup +4.3 ps at SS, hold met in every mode and corner (+0.3 ps at FF), no data pin over the slew limit (worst 313.7 ps at SS), one clock pin over the clock slew limit at TT (61.5 ps against 60, pending); release 1.0.1 (runs/017): setup +5.0 ps, hold +6.6 ps, clock slew met |
+| routing | global route without overflow; detailed route to the end with no router marker: seven iterations in runs/018 (1 h 19 min, peak 40.9 GB), in runs/015 (1 h 17 min, peak 41.4 GB of 47) and in runs/014 (1 h 6 min, 40.2 GB); sign-off routing, drc and lvs pass (runs/015); what takes the router's memory is not found |
 | timing ECO | `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (`make eco`), a stage of the chain to the GDS. By default it keeps every wire: SLVT swaps for setup, then a capture clock buffer swapped to a slower flavour where a setup path still misses (one leaf buffer in runs/018, after 41 SLVT swaps; 28 hold swaps), and slower flavours for hold at FF and SS, then fill (269 and 184 cells in runs/013; 5 and none in runs/014 and none in runs/015, where the global-route stage repairs; its hold swaps also time shift clocking from runs/015). `FLOW_ECO_REROUTE=1` adds slew and hold buffers and reroutes their nets; that run had 3,399 router markers after its first iteration of 55 min and was stopped (runs/012) |
 | utilization | 53.4% of the core on the final database, within the target of 52.5% to 53.5% (`make check-targets`, runs/018; 53.3% in runs/015 and runs/017) |
-| power grid | M1/M2 rails, M5 to M7 straps, M8 at 12.5 um and M9 at the bump pitch, each M9 strap made five 2 um straps on the routed database (`flow/straps.tcl`); sign-off ir check fed at the bumps, each over a 16 um pad: 1.41% on VDD and 1.14% on VSS at 52.8 mW, against 2.4% (runs/017); one point a bump reads 3.02% on VDD |
-| hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC, Liberty models of the five modes at SS and FF and a min model beside each for hold, and the table of each output's earliest clock-to-output in the flat run against the min models', which `doc/integration.rst` carries; `make views-check` holds each port within 2 ps of the flat run, hold on the min models, and `scripts/views/model_limits` has no row; on the release database (runs/017) all ten models PASS, setup within 1.19 ps and hold on the min models within 0.48 ps; the shift models have every arc |
+| power grid | M1/M2 rails, M5 to M7 straps, M8 at 12.5 um and M9 at the bump pitch, each M9 strap made five 2 um straps on the routed database (`flow/straps.tcl`); sign-off ir check fed at the bumps, each over a 16 um pad: 1.44% on VDD and 1.16% on VSS at 52.8 mW, against 2.4% (runs/018; 1.41% and 1.14% in runs/017); one point a bump read 3.02% on VDD on release 1.0.1's layout |
+| hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC, Liberty models of the five modes at SS and FF and a min model beside each for hold, and the table of each output's earliest clock-to-output in the flat run against the min models', which `doc/integration.rst` carries; `make views-check` holds each port within 2 ps of the flat run, hold on the min models, and `scripts/views/model_limits` has no row; on the database of runs/018 all ten models PASS, setup within 1.17 ps and hold on the min models within 0.50 ps (runs/017: 1.19 and 0.48 ps); the shift models have every arc |
 | test descriptions | STIL of the chains with 508 stuck-at patterns (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; on the final netlist (runs/018, and runs/017 for release 1.0.1) the shift through all eight chains, the reset X check, the four BIST runs and the capture patterns pass, and `make netsim-broken` rejects each damaged input; the timed shift with SDF (`make netsim-shift-sdf`) passed at FF and SS on the layout of release 1.0, without the kit models' timing checks (runs/016), and was not run again |
 | integration notes | `doc/integration.rst` and `doc/test.rst` |
 | CI | `make ci`: function checks beside the flow to global placement, early check (on 12 cores), floorplan and scan targets on the stitched global placement, and `make gate-case`; 15 min 0 s for `.ci/run` on a fresh clone of commit 249edc6 with an empty HOME while the detailed route shared the machine (runs/018), 16 min 15 s on commit 7721b78 beside the release runs (13 min 13 s on commit 5f5c44a, idle), within the 20-minute aim |
 
 ## Targets and results
 
-The bench and layout figures are from the release run on commit 7721b78
-(runs/017, SIGNOFF PASS under `--release`) unless another run is named. Timing is with 5% OCV, 10% on the macros and 25 ps of
-setup uncertainty. runs/README.rst has the table of runs, and
-runs/signoff.csv the run's recorded figures.
+The figures are from the sign-off run of runs/018 on the layout of the
+current RTL (`signoff run signoff/atc.toml` on commit 5451698, the RTL of
+b19acff: SIGNOFF FAIL on the clock slew row alone) unless another run is
+named; release 1.0.1's are in runs/017. Timing is with 5% OCV, 10% on the
+macros and 25 ps of setup uncertainty. runs/README.rst has the table of runs,
+and runs/signoff.csv the run's recorded figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookup rate, all hits | at least 100% | 100% | `test=workload`, sign-off bench check, runs/017 |
-| miss rate per round trip | at least 95% of the depth | 100% | `test=workload`, sign-off bench check, runs/017 |
-| hit latency | at most 6 cycles | 6 | `test=workload`, sign-off bench check, runs/017 |
-| core clock at SS | 888.889 ps | WNS +5.0 ps (func and capture; every mode met), on extracted parasitics: met | sign-off slack check, runs/017, commit 7721b78 |
-| hold at FF | met | met in every mode at FF, TT and SS (+6.6 ps at FF) | sign-off slack check, runs/017, commit 7721b78 |
-| macro clock advance at FF | at least 40 ps | 48.4 to 70.7 ps | tree stage log of the release database, flow run again from commit ddc3489 (runs/017) |
-| utilization on the routed database | 52.5% to 53.5% | 53.3% | `make check-targets` on the final database, runs/017, commit 7721b78 |
+| lookup rate, all hits | at least 100% | 100% | `test=workload`, sign-off bench check, runs/018 |
+| miss rate per round trip | at least 95% of the depth | 100% at depth 16 | `test=workload`, sign-off bench check, runs/018 |
+| hit latency | at most 6 cycles | 6 | `test=workload`, sign-off bench check, runs/018 |
+| lookup port closed for other operations | at most two cycles in a row | at most 2 (937 of 5,119 offered cycles closed in the `prefetch` run's full-rate phase) | bench monitor, `make function` on b19acff, runs/018; proved at the arbiter (`make formal`) |
+| core clock at SS | 888.889 ps | WNS +4.3 ps (func, capture and bist; every mode met), on extracted parasitics: met | sign-off slack check, runs/018 |
+| hold at FF | met | met in every mode at FF, TT and SS (+0.3 ps at FF) | sign-off slack check, runs/018 |
+| clock slew at TT | at most 60 ps | 61.5 ps at one clock pin of 14,066: not met, pending | sign-off clocks check, runs/018 |
+| macro clock advance at FF | at least 40 ps | 51.6 to 73.2 ps | tree stage log of the runs/018 layout |
+| utilization on the routed database | 52.5% to 53.5% | 53.4% | `make check-targets` on the final database, runs/018 |
 | outline | near 1.6:1, long side north | 287.0 x 179.4 um, 1.60 | `make check-targets` on the same database |
-| SLVT share of cells | at most 35% | 16.1% (16,246 of 100,632 cells) | `make check-targets` on the same database |
-| hold buffers | under 10% of cell area | 3.7% (7,129 cells of the hold, global-route and ECO rounds, 526.0 um2) | `make check-targets` on the same database |
-| scan chains | eight, longest within 2% of the mean, under 1% of hops over 20 um | eight, 0.04% over the mean, 0.13% of hops | `make check-targets` on the same database |
-| static IR drop | 2.4% at the workload's power, bumps at 50 um | 1.41% on VDD, 1.14% on VSS at 52.8 mW, fed at the bumps over 16 um pads (position a; 1.35% and 1.37% in position b) | sign-off ir check, runs/017, commit 7721b78 |
-| slew | at most 320 ps | none over (worst 313.6 ps at SS) | sign-off electrical check, runs/017, commit 7721b78 |
+| SLVT share of cells | at most 35% | 14.7% (14,783 of 100,820 cells) | `make check-targets` on the same database |
+| hold buffers | under 10% of cell area | 3.5% (6,935 cells of the hold, global-route and ECO rounds, 488.5 um2) | `make check-targets` on the same database |
+| scan chains | eight, longest within 2% of the mean, under 1% of hops over 20 um | eight, 0.03% over the mean, 0.13% of hops | `make check-targets` on the same database |
+| static IR drop | 2.4% at the workload's power, bumps at 50 um | 1.44% on VDD, 1.16% on VSS at 52.8 mW, fed at the bumps over 16 um pads (position a) | sign-off ir check, runs/018 |
+| slew | at most 320 ps | none over (worst 313.7 ps at SS) | sign-off electrical check, runs/018 |
 
 ## Layout of the repository
 
