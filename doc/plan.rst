@@ -978,9 +978,11 @@ Every port is registered at the pin, so most of these paths are a buffer, a
 short wire and a flop. The ready inputs are the exception. ``dma_rsp_ready``
 enables the response register and the queue pointers, and ``ats_req_ready``
 updates the request register and the sent state of the tracker. Both fan out to
-about 80 flops within their 509 ps and 419 ps. ``dma_req_ready`` is the AND of
-the admission flop and the reset, init and BIST flops, so no pipeline logic lies
-on its path.
+about 80 flops within their 509 ps and 419 ps. ``dma_req_valid`` reaches the
+admission flop too, as the last select of the answer room and of the free S1
+slots, which are formed for both outcomes of the transfer. ``dma_req_ready`` is
+the AND of the admission flop and the reset, init and BIST flops, so no
+pipeline logic lies on its path.
 
 TDO
 ~~~
