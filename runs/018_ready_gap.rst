@@ -107,7 +107,9 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of commit 249edc6 with an empty HOME passed in
-15 min 0 s, with the flow's detailed route running beside it.
+15 min 0 s, with the flow's detailed route running beside it, and on a fresh
+clone of commit f677611 (the sign-off records and the pending row) in
+14 min 49 s.
 
 Layout of the changed RTL
 -------------------------
