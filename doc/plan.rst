@@ -53,8 +53,8 @@ S1 to S5. A DMA lookup is taken into the input register at the pins and always
 gets the S1 slot of the next cycle, which keeps the hit latency at six cycles
 without a skid buffer. The other operations get their slots because
 ``dma_req_ready`` comes from a flop that is set a cycle ahead and is cleared
-while another operation waits. Among the other operations, S1 grants in this
-order:
+when the waiting operations need more S1 slots than are free (see below). Among
+the other operations, S1 grants in this order:
 
 #. the write pass of the read-modify-write in flight
 #. an init sweep write
@@ -76,9 +76,11 @@ in a row on this account, for every mix of installs, invalidation scans, enable
 sweeps, retries and probes.
 
 The probe from the prefetch engine is held in a one-entry register. A counter
-reserves slot 15 of every 16 for it, where it goes ahead of retries and new
-lookups. A probe is granted only while no DMA lookup is at S1, so the two share
-one read port of the function table, one hash and one range compare.
+reserves slot 15 of every 16 for it, where it goes ahead of retries. Like the
+other waiting requests, it can be passed by a lookup that ready admitted for a
+slot that a higher request then took, or after two closed cycles. A probe is
+granted only while no DMA lookup is at S1, so the two share one read port of the
+function table, one hash and one range compare.
 
 Only one read-modify-write is in flight at a time. Each way slice therefore
 needs one 256-bit hold register for the words of the read pass, and no two
