@@ -47,7 +47,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 # With FLOW_TREE_LEAF_SPAN set (um), every leaf buffer whose farthest
 # register lies farther than that from it moves to the centre of its
 # registers' bounding box, before any wire exists; the legalization below
-# places it. Off by default.
+# places it. The flow sets 40 um (flow/flow.mk); unset or 0, the rule is off.
 set leaf_span_limit [expr {[info exists ::env(FLOW_TREE_LEAF_SPAN)] ? $::env(FLOW_TREE_LEAF_SPAN) : 0}]
 if {$leaf_span_limit > 0} {
   set unit [$block getDbUnitsPerMicron]
@@ -347,21 +347,26 @@ dict for {macro branch} $macro_branch {
   [$buffer findITerm A] connect [[pick_tap $x $y [dict get $wanted $macro]] getNet]
 }
 global_connect
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set register_mean [register_mean]
-  set settled 1
-  dict for {macro branch} $macro_branch {
-    lassign $branch buffer x y
-    set advance [expr {$register_mean - [fast_arrival [get_pins $macro/clk]]}]
-    if {$advance >= 45.0 && $advance <= 70.0} continue
-    set settled 0
-    dict set wanted $macro [expr {[dict get $wanted $macro] - ($target_advance - $advance)}]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[pick_tap $x $y [dict get $wanted $macro]] getNet]
+proc settle_macro_taps {label} {
+  global macro_branch wanted target_advance register_mean
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set register_mean [register_mean]
+    set moved {}
+    dict for {macro branch} $macro_branch {
+      lassign $branch buffer x y
+      set advance [expr {$register_mean - [fast_arrival [get_pins $macro/clk]]}]
+      if {$advance >= 45.0 && $advance <= 70.0} continue
+      lappend moved [format "%s %.1f ps" $macro $advance]
+      dict set wanted $macro [expr {[dict get $wanted $macro] - ($target_advance - $advance)}]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [[pick_tap $x $y [dict get $wanted $macro]] getNet]
+    }
+    puts "macro taps $label, round $round: [llength $moved] outside 45 to 70 ps of advance, moved: $moved"
+    if {![llength $moved]} break
   }
-  if {$settled} break
 }
+settle_macro_taps "before legalization"
 
 # Test clock mux
 # In shift the core_clk pin clocks the fabric flops through the test input
@@ -447,6 +452,19 @@ for {set round 0} {$round < 4} {incr round} {
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+
+# Legalization moves the buffers placed above (moved leaves, gate delays,
+# macro buffers) and with them the arrivals that the taps were chosen
+# from; with the long-leaf rule on, slice 3's tag macro fell from inside
+# the window to 39.5 ps of advance here (runs/019). The taps are chosen
+# again from the legal placement; changing a tap moves no cell.
+estimate_parasitics -placement
+set register_mean [register_mean]
+foreach tap $taps {
+  lassign $tap name output
+  dict set tap_arrival $name [fast_arrival [get_pins $name/Y]]
+}
+settle_macro_taps "after legalization"
 estimate_parasitics -placement
 
 set report_file $build_dir/4_cts_clock.rpt

@@ -5,6 +5,10 @@ FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_SDC ?= constraints/atc_func.sdc
 FLOW_MODES ?= func shift capture bist tap
 FLOW_THREADS = 4
+# Longest leaf, um: the tree stage moves a leaf buffer whose farthest
+# register lies farther to the centre of its registers (flow/cts.tcl);
+# 0 turns the rule off.
+FLOW_TREE_LEAF_SPAN ?= 40
 
 FLOW_SETUP = flow/setup.tcl flow/libs.tcl
 FLOW_CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
@@ -44,7 +48,7 @@ flow_inputs_image = flow/image_boxes.tcl flow/image.py
 flow_settings_synth = $(FLOW_RTL)
 flow_settings_place_global = $(FLOW_SDC)
 flow_settings_place = $(FLOW_SDC)
-flow_settings_tree = $(FLOW_SDC)
+flow_settings_tree = $(FLOW_SDC) FLOW_TREE_LEAF_SPAN=$(FLOW_TREE_LEAF_SPAN)
 flow_settings_setup = $(FLOW_SDC)
 flow_settings_cts = $(FLOW_SDC)
 flow_settings_grt = $(FLOW_SDC)
@@ -113,7 +117,7 @@ $(FLOW_BUILD)/ci/3_stitch.odb: $(FLOW_BUILD)/3_1_place_global.odb $(FLOW_STAMPS)
 	FLOW_STITCH_FROM=$< FLOW_STITCH_BUILD=$(@D) $(FLOW_OPENROAD) -log $(@D)/3_stitch.log flow/stitch.tcl
 
 $(FLOW_BUILD)/4_1_tree.odb: $(FLOW_BUILD)/3_stitch.odb $(FLOW_STAMPS)/tree.sha
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/4_1_tree.log flow/cts.tcl
+	FLOW_TREE_LEAF_SPAN=$(FLOW_TREE_LEAF_SPAN) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/4_1_tree.log flow/cts.tcl
 	$(call flow_log_clean,$(FLOW_BUILD)/4_1_tree.log) || { rm -f $@; false; }
 
 $(FLOW_BUILD)/4_2_restitch.odb: $(FLOW_BUILD)/4_1_tree.odb $(FLOW_STAMPS)/restitch.sha
