@@ -736,9 +736,14 @@ are small and stay in the west.
 Sign-off limits the slew at every register's clock pin to 60 ps at TT, while
 the tree stage and the later repairs time SS and FF only. A leaf whose
 cluster holds one register far from the others breaks it through the wire
-alone (61.5 ps at 63 um in runs/018). The ECO stage's clock slew step, which
-moves such a leaf buffer to the centre of its registers and reroutes its
-nets, is off by default, since that reroute did not converge (runs/019).
+alone (61.5 ps at 63 um in runs/018), and neither the tree stage's nor global
+route's estimate picks that leaf (runs/019). So the tree stage bounds the
+span of a leaf instead: right after the tree is built, every leaf buffer whose
+farthest register lies more than 40 um from it moves to the centre of its
+registers' bounding box, before any wire exists, and the legalization of the
+stage places it (``FLOW_TREE_LEAF_SPAN``). The ECO stage's clock slew step,
+which moves such a leaf buffer on the routed database and reroutes its nets,
+is off by default, since that reroute did not converge (runs/019).
 
 Modes
 ~~~~~
@@ -815,11 +820,13 @@ address path (S2) 70 ps at SS and gives the read path (S3) the same, and both
 keep the most slack of any stage.
 
 In the flow each macro's clock pin is taken off the tree before it is built
-and driven by a BUFx12 of its own beside the pin. That buffer's input taps
-the register tree at the net whose measured arrival puts the macro about
-57 ps ahead of the registers' mean at FF. A branch hung on the root instead
-was 140 to 180 ps early at SS and failed the write paths (runs/007). The
-first full pass gave 46 to 59 ps at FF and 85 to 105 ps at SS (runs/007),
+and driven by a BUFx12 of its own beside the pin. That buffer's input taps the
+register tree at the net whose measured arrival puts the macro about 57 ps
+ahead of the registers' mean at FF; a macro that lands outside 45 to 70 ps
+takes another tap, and the taps are chosen again once the stage's legalization
+has moved the buffers that it placed (runs/020). A branch hung on the root
+instead was 140 to 180 ps early at SS and failed the write paths (runs/007).
+The first full pass gave 46 to 59 ps at FF and 85 to 105 ps at SS (runs/007),
 more than the 70 ps estimated here, because the register tree's levels scale
 more from FF to SS than the one buffer of the branch does.
 

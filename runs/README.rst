@@ -319,3 +319,12 @@ Runs
      - none
      - the ECO reroute did not converge; the default ECO stage run again gave the same edits
      - as runs/018 (utilization 53.4%)
+   * - long leaves bounded in the tree stage, macro taps chosen again after legalization, new layout (runs/020)
+     - 20b23e3 (RTL of b19acff)
+     - final database and GDS; ``signoff run``: SIGNOFF FAIL, 27 passed, electrical failed on 15 data pins of one net at FF (328.1 ps against 320, pending); clock slew at TT met (56.3 ps); own checks and views pass
+     - +3.5 (func, capture and bist, SS)
+     - 0
+     - +2.3 (FF, every mode met)
+     - none
+     - 0 router markers, route 1 h 9 min, peak 40.9 GB; drc, lvs, routing pass
+     - drop 1.43% VDD, 1.18% VSS at the bumps; worst slew 328.1 ps at FF; views PASS in all ten models
