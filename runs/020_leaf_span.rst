@@ -112,11 +112,11 @@ detailed route took seven iterations (25,922, 2,946, 1,629, 17, 1, 1, then
 stage swapped 47 cells to SLVT (eight rounds), no clock buffer, and 2 cells
 to slower flavours for hold. No wire moved.
 
-The flow's final report, with both corners in one session, lists 15 data
-pins over 320 ps on one net (``net17188``, a ``BUFx10`` driving 96 loads,
-up to 328.1 ps). A session with only the SS views and the same SPEF reads
-306.9 ps at the worst of them; sign-off, which loads one corner a session,
-is the judge below.
+The flow's reports on the routed extraction (``5_3_eco_before.rpt``) and on
+the final database list 15 data pins over 320 ps on one net (``net17188``,
+a ``BUFx10`` driving 96 loads, up to 328.1 ps); the stage reports at global
+route list none. A session with only the SS views and the final SPEF reads
+306.9 ps at the worst of them; the sign-off run below reads 328.1 ps at FF.
 
 Clock slew at TT on the final database
 --------------------------------------
@@ -131,7 +131,7 @@ Sign-off
 --------
 
 ``signoff run signoff/atc.toml -j 8 --record`` on the final database of this
-layout (commit 20b23e3, with ``signoff/pending`` empty; 1 h 24 min, beside
+layout (the files of commit 20b23e3, with ``signoff/pending`` emptied; 1 h 24 min, beside
 the own checks and views)::
 
   SIGNOFF FAIL atc (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -144,13 +144,13 @@ one failure, in every mode::
 All 15 pins are loads of ``net17188``, driven by ``place17190``
 (``BUFx10_ASAP7_75t_SL``, a repair buffer of placement) with 96 loads,
 18.8 fF of wire and 95.9 fF in all at FF; the same pins read 306.9 ps at SS.
-The flow's reports read 322.9 ps on 4 pins on the routed extraction before
-the ECO stage and 328.1 ps on 15 after it; that stage made only threshold
-swaps (47 to SLVT for setup, 2 to slower flavours for hold) and fill, so its
-swaps raised it (which of the swapped cells load this net was not read);
-global route's
-``repair_design`` (15% margin) found no pin over on its estimate. Swaps in
-an FF session on the final database, cumulative in the first two rows:
+The routed extraction before the ECO stage already read the same 328.1 ps
+on the same 15 pins (``5_3_eco_before.rpt``), and the ECO stage changed
+neither the driver nor any of the 96 loads (their cells compared between
+``5_2_route.odb`` and ``6_final.odb``); global route's ``repair_design``
+(15% margin) found no pin over on its estimate, so the detailed route's wire
+made it. Swaps in an FF session on the final database (the second and third
+rows cumulative):
 
 .. list-table::
    :header-rows: 1
@@ -177,9 +177,9 @@ an FF session on the final database, cumulative in the first two rows:
 Setup at SS is +3.5 ps, so the RVT loads were not tried for timing, and no
 swap that keeps every wire leaves room under the limit. The row stands in
 ``signoff/pending``. Next: split the net's loads before routing (a fanout
-bound or a second buffer in global route's repair) and keep the ECO stage's
-swaps from raising a pin over the slew limit, then every later stage and a
-sign-off run again. Not run in this session: a full rerun from global route
+bound or a second buffer in global route's repair), or repair it on the
+routed parasitics with a reroute, then every later stage and a sign-off run
+again. Not run in this session: a full rerun from global route
 takes about 2 h 30 min and sign-off 1 h 25 min more.
 
 .. list-table::

@@ -37,8 +37,8 @@ the same RTL (runs/020) meets the clock slew at TT (worst clock pin 56.3 ps
 in a TT session on the final database; the `g_key[14]` leaf at most
 40.1 ps). `signoff run signoff/atc.toml` on it gave SIGNOFF FAIL with 27 checks passed and one failed: the slew
 limit at FF, 328.1 ps against 320 ps, at 15 data pins of one net
-(`net17188`, a `BUFx10` SLVT driving 96 loads); the ECO stage's SLVT swaps
-for setup raised it from 322.9 ps on 4 pins. It stands in `signoff/pending`
+(`net17188`, a `BUFx10` SLVT driving 96 loads), already so on the routed
+extraction before the ECO stage, while global route's repair saw none. It stands in `signoff/pending`
 with its cause and next fix, so this layout is not signed off. Setup is
 +3.5 ps at SS and hold is met in every mode and corner (+2.3 ps at FF);
 routing, drc, lvs, gatesim, equiv, crossings, ir and the rest pass, and
