@@ -149,7 +149,13 @@ on the same 15 pins (``5_3_eco_before.rpt``), and the ECO stage changed
 neither the driver nor any of the 96 loads (their cells compared between
 ``5_2_route.odb`` and ``6_final.odb``); global route's ``repair_design``
 (15% margin) found no pin over on its estimate, so the detailed route's wire
-made it. Swaps in an FF session on the final database (the second and third
+made it. A session on ``5_1_grt.odb``, routed globally again with the
+stage's layers and adjustments and timed at FF on global-route parasitics
+(1 min 49 s), reads 262.2 ps at the worst load, with 23.1 fF of wire and
+100.2 fF in all: under the 272 ps that the 15% margin aims at, and 20% under
+the routed figure, though the routed net has less capacitance. The routed
+wire's resistance, not its load, makes the difference; its layers were not
+read. Swaps in an FF session on the final database (the second and third
 rows cumulative):
 
 .. list-table::
