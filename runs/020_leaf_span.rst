@@ -246,4 +246,6 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of commit 20b23e3 (the tree-stage change) with
-an empty HOME passed in 15 min 23 s.
+an empty HOME passed in 15 min 23 s, and on commit 15e18d2 (this record's
+first form) in 16 min 21 s; the later commits change only this record, the
+README and ``signoff/pending``.
