@@ -26,10 +26,22 @@ write_db $build_dir/5_1_grt_first.odb
 # Electrical repair on global route parasitics
 # Both corners are loaded, so repair_design judges slew and capacitance at
 # SS and FF alike. The routed design of runs/013 had 7 pins over the slew
-# limit at SS, none at FF, after a repair without margin here; the margin
-# of 15% leaves room for the route's wire.
+# limit at SS, none at FF, after a repair without margin here. A margin of
+# 15% then served until runs/020, whose routed design had 15 pins of one
+# 96-load net at 328.1 ps at FF, against the 320 ps limit, where global
+# route had read 262.2 ps. Pin by pin on that run, the global route
+# estimate at the end of this stage against the routed extraction, both
+# at FF, the routed slew was larger by a factor of at most 1.28 where the
+# estimate read 240 to 272 ps, 1.30 at 218 to 240 ps and 1.37 at 200 to
+# 218 ps (larger factors, up to 1.57, only on pins estimated under 200 ps,
+# none of which routed over 295 ps). A margin of 32% (repair above
+# 217.6 ps) therefore leaves about 300 ps routed at most. On that run's
+# database at the start of this stage it buffered 71 nets and left the
+# worst setup slack where it was (-85.2 ps), while 36% buffered 123 nets
+# and 40% 195, both across the critical install answer paths (-106.8 and
+# -120.4 ps).
 estimate_parasitics -global_routing
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 32 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
@@ -219,6 +231,17 @@ puts "grt setup repair: [expr {[clock seconds] - $setup_started}] s"
 # hold too.
 grt_hold_rounds "after setup repair" $hold_margin
 grt_hold_rounds "after setup repair, shift clocking" $hold_margin 1
+
+# Electrical repair once more, on the repaired design
+# repair_timing keeps slew under the limit itself, not under the margin:
+# at the end of this stage in runs/020, 10 pins read over 272 ps at FF,
+# above that run's margin. The same margin is therefore applied again
+# after the last edits of the stage.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 32 -cap_margin 10
+detailed_placement
+global_route -end_incremental
 
 if {[catch {check_placement -verbose} message]} {
   error "illegal placement: $message"
