@@ -328,3 +328,12 @@ Runs
      - none
      - 0 router markers, route 1 h 9 min, peak 40.9 GB; drc, lvs, routing pass
      - drop 1.43% VDD, 1.18% VSS at the bumps; worst slew 328.1 ps at FF; views PASS in all ten models
+   * - slew margin of global route's repair from 15% to 32%, and a second repair at the stage's end, new layout from global route (runs/021)
+     - 23ec23a (RTL of b19acff, tree stage of 20b23e3)
+     - final database and GDS; ``signoff run``: SIGNOFF PASS, 28 passed; own checks and views pass
+     - +3.05 (func and capture, SS)
+     - 0
+     - +2.3 (FF, every mode met)
+     - none
+     - 0 router markers, route 1 h 21 min, peak 40.2 GB; drc, lvs, routing pass
+     - drop 1.43% VDD, 1.18% VSS at the bumps; worst slew 265.5 ps at SS, 253.0 ps at FF; views PASS in all ten models
