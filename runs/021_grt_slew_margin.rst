@@ -227,7 +227,9 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of commit 23ec23a with an empty HOME, beside
-the sign-off run: passed in 12 min 52 s. The later commits change only this
+the sign-off run: passed in 12 min 52 s; on commit 6672761 (this record's
+first form), with the machine otherwise idle, in 17 min 33 s. The later
+commits change only this
 record, the README, the runs table, ``runs/signoff.csv``, the layout picture
 and ``signoff/pending``.
 

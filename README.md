@@ -149,7 +149,7 @@ buffers in every mode.
 | hand-off views | `make views`: GDS, abstract LEF, netlists, SPEF, each mode's SDC, Liberty models of the five modes at SS and FF and a min model beside each for hold, and the table of each output's earliest clock-to-output in the flat run against the min models', which `doc/integration.rst` carries; `make views-check` holds each port within 2 ps of the flat run, hold on the min models, and `scripts/views/model_limits` has no row; on the database of runs/021 all ten models PASS, setup within 1.17 ps and hold on the min models within 0.51 ps (runs/020 and runs/018 within 1.17 and 0.50 ps; runs/017: 1.19 and 0.48 ps); the shift models have every arc |
 | test descriptions | STIL of the chains with 508 stuck-at patterns (`make stil`), ICL of the TAP and PDL of the BIST in `doc/`; on the final netlist (runs/021, runs/020 and runs/018, and runs/017 for release 1.0.1) the shift through all eight chains, the reset X check, the four BIST runs and the capture patterns pass, and `make netsim-broken` rejects each damaged input; the timed shift with SDF (`make netsim-shift-sdf`) passed at FF and SS on the layout of release 1.0, without the kit models' timing checks (runs/016), and was not run again |
 | integration notes | `doc/integration.rst` and `doc/test.rst` |
-| CI | `make ci`: function checks beside the flow to global placement, early check (on 12 cores), floorplan and scan targets on the stitched global placement, and `make gate-case`; 12 min 52 s for `.ci/run` on a fresh clone of commit 23ec23a with an empty HOME beside the sign-off run (runs/021), 15 min 23 s for `.ci/run` on a fresh clone of commit 20b23e3 with an empty HOME and 16 min 21 s on 15e18d2 (runs/020), 14 min 3 s for `.ci/run` on a fresh clone of commit 2fc0e27 with an empty HOME (runs/019; 15 min 26 s on b8808ee), 14 min 49 s on f677611 (runs/018; 15 min 0 s on 249edc6 while the detailed route shared the machine), 16 min 15 s on commit 7721b78 beside the release runs (13 min 13 s on commit 5f5c44a, idle), within the 20-minute aim |
+| CI | `make ci`: function checks beside the flow to global placement, early check (on 12 cores), floorplan and scan targets on the stitched global placement, and `make gate-case`; 12 min 52 s for `.ci/run` on a fresh clone of commit 23ec23a with an empty HOME beside the sign-off run and 17 min 33 s on 6672761 (runs/021), 15 min 23 s for `.ci/run` on a fresh clone of commit 20b23e3 with an empty HOME and 16 min 21 s on 15e18d2 (runs/020), 14 min 3 s for `.ci/run` on a fresh clone of commit 2fc0e27 with an empty HOME (runs/019; 15 min 26 s on b8808ee), 14 min 49 s on f677611 (runs/018; 15 min 0 s on 249edc6 while the detailed route shared the machine), 16 min 15 s on commit 7721b78 beside the release runs (13 min 13 s on commit 5f5c44a, idle), within the 20-minute aim |
 
 ## Targets and results
 
